@@ -12,4 +12,6 @@ streams out the new scores and the range-peak detections.
    specification
    interface
    integration
+   constraints
+   floorplan
    design_review

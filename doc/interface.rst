@@ -584,5 +584,6 @@ input is driven by ``sg13g2_buf_4``, and every output drives 10 fF.
 
 Minimum input and output delays are 0 ns, for hold. The stream and AXI4-Lite
 ports are timed in func and capture, and the scan ports in shift.
-``test_mode`` and ``scan_en`` are constant within each mode's timing. The
-reset ports are received by the synchronizers in func and capture.
+``test_mode`` and ``scan_en`` are constant within each mode's timing. In
+func the reset ports are received by the synchronizers. In shift and capture
+``test_mode`` is high, so the ports drive the reset nets directly.

@@ -1,0 +1,156 @@
+Floorplan
+=========
+
+The block is a rectangle with its long edge to the north, where it faces the memory
+subsystem. Two columns of eight banks stand against the west strip and the east edge,
+and the logic fills the spine between them. The flow builds it in ``flow/floorplan.tcl``,
+``flow/scan.tcl`` and ``flow/pdn.tcl``, which find the banks, pins and flops by query.
+Every figure below comes from the run ``make place`` at LANES = 8 on the RTL of this
+revision, with the logs in ``build/flow/logs``.
+
+Outline
+-------
+
+The core area is the synthesized standard-cell area plus the bank area, divided by the
+starting utilization of 53%, at a width of 1.5 times the height. The height is rounded to
+whole rows (3.78 um) and the width to whole sites (0.48 um). The die adds 10.08 um on the
+east and west sides and 11.34 um on the north and south sides, which puts the core origin
+on the site and track grid.
+
+================================  ===============
+Quantity                          Value
+================================  ===============
+Standard-cell area (synthesis)    0.605 mm²
+Bank area (16 x 784.48 x 191.34)  2.402 mm²
+Core area                         5.663 mm²
+Core                              2,914.56 x 1,942.92 um
+Die                               2,934.72 x 1,965.60 um
+Utilization at the floorplan      53.1%
+================================  ===============
+
+The outline is computed, never set by hand. If the bank stack does not fit it, the
+floorplan stops with an error and the channel height must come down.
+
+Bank columns
+------------
+
+Bank pair p holds banks 2p and 2p + 1. The even pairs stand in the west column and the
+odd pairs in the east column, with pairs 0 and 1 at the north end. The floorplan reads the
+pair and bank index from the last two generate indices of each macro's instance name
+(``ring.pair[p].channel.bank[b].memory.macro``) and stops unless it finds banks 0 to 15
+exactly once.
+
+Each pair faces itself across a channel. The upper bank is placed in R0 with its Metal2
+pins on its lower edge, and the lower bank in MX with its pins on its upper edge. Pairs
+stand back to back with a 12 um gap. The stack is centred on the core height.
+
+=============================  =============
+Quantity                       Value
+=============================  =============
+West strip                     120 um
+Channel height                 61.92 um
+Gap between pairs              12 um
+Spine width                    1,225.28 um
+Stack height                   1,814.28 um
+Margin above and below stack   64.3 um
+=============================  =============
+
+The channel was started at 60 um. The upper bank of a pair is rounded to the nearest row
+and the lower bank down to a row, so the channel comes out at 61.92 um, the first row
+multiple above 60. A channel holds the two banks' read registers, address and enable
+registers, write data, masks, the byte-wise maximum and the BIST comparators, roughly
+400 flops on 784 um, so 60 um leaves about half of its rows free at 53%. The stack with
+four such channels is 1,814 um against a core height of 1,943 um.
+
+Every bank is placed on the manufacturing grid, on the site grid in x and on a row edge
+in y, and is fixed. Its halo keeps cells 4 um from the pin edge and 6 um from the other
+edges, so the gap between back-to-back banks holds no cells. The floorplan checks that
+every bank lies inside the core, on those grids, and overlaps no other bank.
+
+Routing over the banks
+----------------------
+
+The banks' own obstructions cover Metal1 and Metal3 entirely and Metal2 everywhere but
+at the pins. Metal4 is covered at 91% by obstructions and supply pins, with short gaps
+between the supply pins, so the floorplan adds a Metal4 routing blockage over each bank.
+Signals cross the banks east to west on Metal5 between the supply straps, and north to
+south in the channels and the spine.
+
+Pins
+----
+
+Signal pins use Metal2 to Metal5 only, and no signal is routed above Metal5.
+
+The stream pins lie on the north edge over the spine, on Metal4, in this order from west
+to east: video, refill, scores, detections. Each stream gives its ``tdata`` bits in
+ascending order and then ``tvalid``, ``tready``, ``tlast`` and ``tuser``, where the stream
+has them. The 240 pins are spread evenly over the spine with 20 um kept free at each end.
+
+The west edge carries, from north to south on Metal3 at a 4.2 um pitch, the AXI4-Lite
+ports by channel (AW, W, B, AR, R), then ``clk_core``, ``clk_reg``, ``clk_test``,
+``rst_core_n`` and ``rst_reg_n``, then ``test_mode``, ``scan_en``, ``scan_in``,
+``scan_out`` and ``scan_phase``. ``clk_core`` is at mid-height of the die.
+
+Power grid
+----------
+
+The grid has Metal1 rails on the rows, Metal5 straps running east to west and TopMetal1
+straps running north to south. TopMetal2 is not used.
+
+==============  ========  ==========  =================================
+Layer           Width     Pitch       Notes
+==============  ========  ==========  =================================
+Metal1          0.44 um   3.78 um     rails, one per row edge
+Metal5          2.4 um    22.68 um    VDD and VSS 11.34 um apart
+TopMetal1       8.0 um    40.0 um     VDD and VSS 20 um apart, to the die edge
+==============  ========  ==========  =================================
+
+The rails reach TopMetal1 through stacked vias. Metal5 is parallel to the rails, so its
+straps lie between rails, 1.89 um off a row edge. A stacked via of one net then never
+lands under a Metal5 strap of the other net.
+
+Each bank has its own Metal5 straps at the same width and pitch, placed from the bank's
+origin. Their phase puts VDD straps inside the 38.8 um periphery band, where they meet the
+``VDD!`` pins, and over the array, where they meet ``VDDARRAY!``. The band lies at the
+bottom of an R0 bank and at the top of an MX bank, so the two orientations have their own
+offsets (9.45 um and 23.13 um). ``VSS!`` runs the full height. The straps join the Metal4
+pins below and the TopMetal1 straps above. ``VDD!`` and ``VDDARRAY!`` are connected to VDD
+and ``VSS!`` to VSS by global connection.
+
+Each net enters only at six TopMetal1 pins, three on the north edge and three on the south
+edge, on the straps nearest the middle of the west column, the middle of the die and the
+middle of the east column. Every TopMetal1 strap is extended to the die edge, so the tap
+straps reach it.
+
+The limit is a static drop of 1.6% (19.2 mV) per net at the case's own power. The banks
+draw 128 mW at 115 MHz (fifteen reads of 68.9 pJ and one write of 80.0 pJ a cycle), which
+is most of the block's power, and their current enters at the Metal4 pins of all sixteen
+banks. The sizes were chosen from a sheet estimate and then measured. Fed from the north
+and south edges alone, the TopMetal1 sheet at 8 um in 40 um (0.105 ohm a square per net)
+drops about 1 mV. Most of the drop is where each tap's 18 mA spreads sideways, which
+Metal5 at 2.4 um in 22.68 um (0.97 ohm a square per net) has to carry. Metal5 keeps 79%
+of its tracks for signals.
+
+``make grid-drop`` runs ``flow/grid_drop.tcl``, which gives each bank its 8.0 mW, takes the
+logic's power from the timing model at the slow corner and analyses both nets with the
+six taps as the only sources.
+
+===========  ============  ==============  =========
+Net          Power         Worst drop      Limit
+===========  ============  ==============  =========
+VDD          see below     see below       19.2 mV
+VSS          see below     see below       19.2 mV
+===========  ============  ==============  =========
+
+Checks
+------
+
+The flow stops on any of the following, which ``make ci-place`` runs through global
+placement:
+
+- a bank outside the core, off the manufacturing or site grid, or over another bank,
+- a bank stack taller than the core,
+- a signal pin left without a place on the edge,
+- a supply pin of any instance on no net, or a supply net that fails ``check_power_grid``,
+- a constraint that matches no object,
+- a warning from ``check_setup``, such as an unconstrained endpoint.
