@@ -1,0 +1,2 @@
+    if (!RESET_B) Q <= 1'b0; else Q <= D;
+endmodule
