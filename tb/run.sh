@@ -1,0 +1,57 @@
+#!/bin/sh
+# usage: tb/run.sh [test ...], from anywhere in the checkout
+set -eu
+cd "$(dirname "$0")/.."
+
+build=build/tb
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+tests=${*:-workload backpressure late_refill directed reset_core reset_reg reset_both axil bist shift powerup_refill}
+mkdir -p $build
+
+# the kit's cell models read their pins through delayed_* nets that only their
+# specify blocks drive, and Verilator drops those blocks, so the build uses a
+# copy with the blocks removed and each delayed net tied to its pin
+python3 - "$cells/sg13g2_stdcell.v" "$build/sg13g2_stdcell.v" <<'PYTHON'
+import re
+import sys
+text = open(sys.argv[1]).read()
+text = re.sub(r"\bspecify\b.*?\bendspecify\b", "", text, flags=re.S)
+def tie(match):
+    body = match.group(0)
+    pins = sorted(set(re.findall(r"\bdelayed_(\w+)", body)))
+    assigns = "".join(f"  assign delayed_{pin} = {pin};\n" for pin in pins)
+    return body.replace("endmodule", assigns + "endmodule")
+open(sys.argv[2], "w").write(re.sub(r"\bmodule\b.*?\bendmodule\b", tie, text, flags=re.S))
+PYTHON
+
+if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+    --x-initial unique --x-assign unique --top-module tbd_tb -Mdir $build/obj -o tbd_tb \
+    tb/tbd_tb.sv rtl/*.sv \
+    $sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    $build/sg13g2_stdcell.v $cells/sg13g2_udp.v > $build/build.log 2>&1; then
+  grep -m 20 '%Error' $build/build.log || tail -20 $build/build.log
+  echo "build failed, see $build/build.log"
+  exit 1
+fi
+
+passed=0
+failed=0
+total_start=$(date +%s.%N)
+for test in $tests; do
+  start=$(date +%s.%N)
+  $build/obj/tbd_tb +test=$test +period_ns=8.695 > $build/$test.log 2>&1 || true
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  last=$(grep -v -e '^- ' -e '^FIGURE ' -e '^[[:space:]]*$' $build/$test.log | tail -n 1)
+  if [ "$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' -e '%Fatal' $build/$test.log; then
+    passed=$((passed + 1))
+    verdict=pass
+  else
+    failed=$((failed + 1))
+    verdict=FAIL
+  fi
+  printf '%-16s %-5s %6.2f s\n' "$test" "$verdict" "$seconds"
+  grep '^FIGURE ' $build/$test.log || true
+done
+printf 'total %.2f s\n' "$(echo "$(date +%s.%N) - $total_start" | bc)"
+echo "$passed passed, $failed failed"
