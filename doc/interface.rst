@@ -318,10 +318,14 @@ Inside a spoke, ``video_tready`` is high when a data beat can be accepted
 ``video_tuser`` is. At 4 lanes the port accepts at most one data beat every
 two cycles.
 
-Inside a refill spoke, every refill beat is accepted in the cycle in which it
-is presented. Outside one, a data beat is accepted at once, and a header is
-accepted unless its bank is locked by the spoke being read. ``refill_tready``
-is low during a core reset and while BIST runs.
+Outside a refill spoke, a data beat is accepted at once and dropped, and a
+header is accepted at once. A header whose bank is locked by the spoke being
+read waits in the input register, and ``refill_tready`` stays low until the
+lock ends, so the first data beat of that spoke can wait. From the first data
+beat of a refill spoke onward, every beat of that spoke is accepted in the
+cycle in which it is presented. ``refill_tready`` is low during a core reset
+and while BIST runs. Keeping the ready signal registered avoids a path from
+``refill_tdata`` to ``refill_tready`` at the port.
 
 The score and detection outputs hold their beat until it is taken, and they
 lose nothing under backpressure. Their ``tvalid`` is low during a core reset.
@@ -425,8 +429,8 @@ The likelihood reset values are therefore:
      - ``LLR_7`` (0x05C)
      - 0x4C48_4440
 
-A spoke counts as completed when the score of its last data beat leaves the
-lanes. ``STATUS`` bit 16 is high from a header transfer while that spoke's
+A spoke counts as completed in the cycle after its last data beat transfers
+at the video port. ``STATUS`` bit 16 is high from a header transfer while that spoke's
 window is incomplete, and bit 17 from the spoke's first read until it
 completes. Bit 18 is set by a header beat dropped inside a video or refill
 spoke, and is cleared only by a core reset. Reserved bits read as 0 and

@@ -231,8 +231,9 @@ tags with the right azimuths.
 
 Until a spoke starts, refill may write any bank. From the cycle in which a
 spoke starts until 3 cycles after its last read request, the refill unit
-takes no header whose bank lies in that spoke's window (``refill_tready`` is
-low for that header). Refill writes and window reads therefore never meet on
+writes no word into a bank that lies in that spoke's window. A header for
+such a bank waits in the refill input register, with ``refill_tready`` low,
+until the lock ends. Refill writes and window reads therefore never meet on
 one bank, and the ring buffer needs no arbitration. With the refill source
 leading, the refill of spoke θ + 8 runs while spoke θ is read.
 

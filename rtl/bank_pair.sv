@@ -31,7 +31,9 @@ module bank_pair (
   logic        bist_read_q;
   logic [8:0]  bist_address_q;
   logic        bist_background_q;
-  logic [79:0] masked [2];
+  logic [63:0] read_word [2];
+  logic [2:0]  mask_word [2];
+  logic [7:0]  lower_greater;
 
   // write data and bist controls, shared by both banks
   always_ff @(posedge clk or negedge rst_n) begin
@@ -144,20 +146,29 @@ module bank_pair (
 
     assign bist_mismatch[b] = mismatch_q;
 
-    // own, previous and next band masks
-    assign masked[b][63:0] = read_data_q & {64{mask_read[0]}};
-    assign masked[b][71:64] = read_data_q[7:0] & {8{mask_read[1]}};
-    assign masked[b][79:72] = read_data_q[63:56] & {8{mask_read[2]}};
+    assign read_word[b] = read_data_q;
+    assign mask_word[b] = mask_read;
   end
 
-  // byte-wise maximum of the pair
+  // compare raw bytes first, so the wide mask fan-out only reaches the final select
+  for (genvar j = 0; j < 8; j++) begin : compare
+    assign lower_greater[j] = read_word[1][8*j+7:8*j] > read_word[0][8*j+7:8*j];
+  end
+
+  // byte-wise maximum of the pair under the own, previous and next band masks
   for (genvar j = 0; j < 10; j++) begin : byte_max
+    localparam int SOURCE = (j < 8) ? j : ((j == 8) ? 0 : 7);
+    localparam int FLAVOUR = (j < 8) ? 0 : ((j == 8) ? 1 : 2);
     logic [7:0] upper;
     logic [7:0] lower;
+    logic       select_lower;
+    logic       select_upper;
 
-    assign upper = masked[0][8*j+7:8*j];
-    assign lower = masked[1][8*j+7:8*j];
-    assign reduced[8*j+7:8*j] = (lower > upper) ? lower : upper;
+    assign upper = read_word[0][8*SOURCE+7:8*SOURCE];
+    assign lower = read_word[1][8*SOURCE+7:8*SOURCE];
+    assign select_lower = mask_word[1][FLAVOUR] && (lower_greater[SOURCE] || !mask_word[0][FLAVOUR]);
+    assign select_upper = mask_word[0][FLAVOUR] && !select_lower;
+    assign reduced[8*j+7:8*j] = ({8{select_lower}} & lower) | ({8{select_upper}} & upper);
   end
 
 endmodule

@@ -87,6 +87,7 @@ module spoke_ctrl #(
   logic                 lock_active;
   logic [1:0]           lock_countdown;
   logic                 beats_open;
+  logic                 spoke_running;
   logic [1:0]           preread_phase;
   logic signed [10:0]   first_word;
   logic                 bands_ok;
@@ -455,11 +456,17 @@ module spoke_ctrl #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       spoke_done <= 1'b0;
+      spoke_running <= 1'b0;
       spoke_count <= '0;
       last_azimuth <= '0;
       framing_error <= 1'b0;
     end else begin
       spoke_done <= data_transfer && port_index == 9'd511;
+      if (start) begin
+        spoke_running <= 1'b1;
+      end else if (spoke_done) begin
+        spoke_running <= 1'b0;
+      end
       if (spoke_done) begin
         spoke_count <= spoke_count + 32'd1;
         last_azimuth <= slot_theta[active_slot];
@@ -470,6 +477,6 @@ module spoke_ctrl #(
     end
   end
 
-  assign status_word = {13'd0, framing_error, in_spoke, pending && range_ready && !window_ok, 4'd0, last_azimuth};
+  assign status_word = {13'd0, framing_error, spoke_running, pending && !window_ok, 4'd0, last_azimuth};
 
 endmodule

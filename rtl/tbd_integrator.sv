@@ -1,5 +1,5 @@
 module tbd_integrator #(
-  parameter int LANES = 8
+  parameter int LANES = 4
 ) (
   input  logic        clk_core,
   input  logic        clk_reg,
