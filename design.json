@@ -65,7 +65,19 @@
       "tests/cases"
     ],
     "seconds": 40,
-    "plusargs": [],
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure",
+      "+test=late_refill",
+      "+test=directed",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=reset_both",
+      "+test=axil",
+      "+test=bist",
+      "+test=shift",
+      "+test=powerup_refill"
+    ],
     "defines": [
       "FUNCTIONAL"
     ]

@@ -5,8 +5,8 @@ The block is a rectangle with its long edge to the north, where it faces the mem
 subsystem. Two columns of eight banks stand against the west strip and the east edge,
 and the logic fills the spine between them. The flow builds it in ``flow/floorplan.tcl``,
 ``flow/scan.tcl`` and ``flow/pdn.tcl``, which find the banks, pins and flops by query.
-Every figure below comes from the run ``make place`` at LANES = 8 on the RTL of this
-revision, with the logs in ``build/flow/logs``.
+Every figure below comes from the floorplan stage of ``make place`` at LANES = 8 on the
+RTL of this revision (``build/flow/logs/2_floorplan.log``).
 
 Outline
 -------
@@ -49,18 +49,19 @@ Quantity                       Value
 =============================  =============
 West strip                     120 um
 Channel height                 61.92 um
-Gap between pairs              12 um
+Gap between pairs              9.00 um
 Spine width                    1,225.28 um
-Stack height                   1,814.28 um
-Margin above and below stack   64.3 um
+Stack height                   1,805.40 um
+Margin below, above the stack  68.04 um, 69.48 um
 =============================  =============
 
 The channel was started at 60 um. The upper bank of a pair is rounded to the nearest row
 and the lower bank down to a row, so the channel comes out at 61.92 um, the first row
-multiple above 60. A channel holds the two banks' read registers, address and enable
+multiple above 60. The same rounding takes the gap between pairs from the intended
+12 um down to 9.00 um, which the 6 um halos still close to cells. A channel holds the two banks' read registers, address and enable
 registers, write data, masks, the byte-wise maximum and the BIST comparators, roughly
 400 flops on 784 um, so 60 um leaves about half of its rows free at 53%. The stack with
-four such channels is 1,814 um against a core height of 1,943 um.
+four such channels is 1,805 um against a core height of 1,943 um.
 
 Every bank is placed on the manufacturing grid, on the site grid in x and on a row edge
 in y, and is fixed. Its halo keeps cells 4 um from the pin edge and 6 um from the other
@@ -131,16 +132,10 @@ drops about 1 mV. Most of the drop is where each tap's 18 mA spreads sideways, w
 Metal5 at 2.4 um in 22.68 um (0.97 ohm a square per net) has to carry. Metal5 keeps 79%
 of its tracks for signals.
 
-``make grid-drop`` runs ``flow/grid_drop.tcl``, which gives each bank its 8.0 mW, takes the
-logic's power from the timing model at the slow corner and analyses both nets with the
-six taps as the only sources.
-
-===========  ============  ==============  =========
-Net          Power         Worst drop      Limit
-===========  ============  ==============  =========
-VDD          see below     see below       19.2 mV
-VSS          see below     see below       19.2 mV
-===========  ============  ==============  =========
+``make grid-drop`` runs ``flow/grid_drop.tcl`` on the placed database. It gives each bank
+its 8.0 mW, takes the logic's power from the timing model at the slow corner and analyses
+both nets with the six taps as the only sources. The drop of this revision has not been
+measured yet.
 
 Checks
 ------

@@ -42,7 +42,7 @@ for inst in block.getInsts():
     area = master.getWidth() * master.getHeight() / dbu / dbu
     if master.getName() == sys.argv[2]:
         halo = inst.getHalo()
-        macros.append({"name": inst.getName(), "box": box(inst.getBBox().getBox()),
+        macros.append({"name": inst.getName(), "box": box(inst.getBBox()),
                        "orient": inst.getOrient(), "status": inst.getPlacementStatus(),
                        "halo": None if halo is None else box(halo)})
         continue
@@ -274,9 +274,9 @@ def self_test(data, synth_area):
     video[0]["box"], det[0]["box"] = det[0]["box"], video[0]["box"]
     cases.append(("swapped north pins", bad))
     bad = copy.deepcopy(data)
-    moved = [f for f in bad["flops"] if "group[0]" in (f["clock_driver"] or "") or "group\\[0\\]" in (f["clock_driver"] or "")]
+    moved = [f for f in bad["flops"] if re.search(r"group\\?\[0\\?\]", f["clock_driver"] or "")]
     for flop in moved[: len(moved) // 5]:
-        flop["clock_driver"] = flop["clock_driver"].replace("[0]", "[1]")
+        flop["clock_driver"] = re.sub(r"(group\\?\[)0", r"\g<1>1", flop["clock_driver"])
     cases.append(("unbalanced groups", bad))
     bad = copy.deepcopy(data)
     bad["core"][2] += 200.0

@@ -43,9 +43,9 @@ step function signoff_step build/ci/function.log signoff/tbd_integrator.toml \
 step place make ci-place NUM_THREADS="$threads"
 
 step early signoff_step build/ci/early.log signoff/tbd_integrator.toml \
-  --early build/flow/4_place.odb --out build/signoff/ci_early
+  --early build/flow/5_place_global.odb --out build/signoff/ci_early
 
-step targets python3 scripts/check_targets.py build/flow/4_place.odb
+step targets python3 scripts/check_targets.py build/flow/5_place_global.odb
 
 step targets_negative python3 scripts/check_targets.py --self-test
 

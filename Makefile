@@ -1,0 +1,87 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+NUM_THREADS ?= 4
+LANES ?= 4
+CHANNEL ?= 60
+FLOW_BUILD ?= build/flow
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+SDC_FILE ?= constraints/func.sdc
+SDC_SOURCES = $(SDC_FILE) $(wildcard constraints/*.tcl) /opt/signoff/sdc.tcl
+
+OPENROAD = openroad -exit -no_init -threads $(NUM_THREADS)
+PYTHON_EXE ?= python3
+
+# Yosys's abc hangs when TMPDIR is long.
+export TMPDIR := /tmp
+export FLOW_BUILD RTL_FILES LANES CHANNEL SDC_FILE
+
+STAMPS = $(FLOW_BUILD)/stamps
+LOGS = $(FLOW_BUILD)/logs
+
+.PHONY: synth floorplan scan pdn place ci-place ci unit-tests bench grid-drop FORCE
+
+synth: $(FLOW_BUILD)/synth.v
+floorplan: $(FLOW_BUILD)/2_floorplan.odb
+scan: $(FLOW_BUILD)/3_scan.odb
+pdn: $(FLOW_BUILD)/4_pdn.odb
+place: $(FLOW_BUILD)/5_place.odb $(FLOW_BUILD)/place.png
+ci-place: $(FLOW_BUILD)/5_place_global.odb
+
+# static drop of the placed grid with the six taps as sources
+grid-drop: $(FLOW_BUILD)/5_place.odb
+	$(OPENROAD) -log $(LOGS)/grid_drop.log flow/grid_drop.tcl
+
+# content stamps
+# A stage runs again only when the hash of its inputs changes, because a checkout
+# gives every file a new date.
+stamp_synth = flow/synth.tcl flow/abc.script $(RTL_FILES)
+stamp_floorplan = flow/setup.tcl flow/floorplan.tcl $(FLOW_BUILD)/synth.v $(FLOW_BUILD)/synth_area.txt
+stamp_scan = flow/setup.tcl flow/scan.tcl $(FLOW_BUILD)/2_floorplan.odb $(FLOW_BUILD)/synchronizers.txt
+stamp_pdn = flow/setup.tcl flow/pdn.tcl $(FLOW_BUILD)/3_scan.odb
+stamp_place = flow/setup.tcl flow/place.tcl $(FLOW_BUILD)/4_pdn.odb $(SDC_SOURCES)
+
+$(STAMPS)/floorplan.sha256: $(FLOW_BUILD)/synth.v
+$(STAMPS)/scan.sha256: $(FLOW_BUILD)/2_floorplan.odb
+$(STAMPS)/pdn.sha256: $(FLOW_BUILD)/3_scan.odb
+$(STAMPS)/place.sha256: $(FLOW_BUILD)/4_pdn.odb
+
+$(STAMPS)/%.sha256: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(stamp_$*); echo "LANES=$(LANES) CHANNEL=$(CHANNEL) SDC_FILE=$(SDC_FILE)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# stages
+$(FLOW_BUILD)/synth.v $(FLOW_BUILD)/synth_area.txt $(FLOW_BUILD)/synchronizers.txt &: $(STAMPS)/synth.sha256
+	@mkdir -p $(LOGS)
+	yosys -q -l $(LOGS)/1_synth.log -c flow/synth.tcl
+
+$(FLOW_BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.sha256
+	$(OPENROAD) -log $(LOGS)/2_floorplan.log flow/floorplan.tcl
+
+$(FLOW_BUILD)/3_scan.odb: $(STAMPS)/scan.sha256
+	$(OPENROAD) -log $(LOGS)/3_scan.log flow/scan.tcl
+
+$(FLOW_BUILD)/4_pdn.odb: $(STAMPS)/pdn.sha256
+	$(OPENROAD) -log $(LOGS)/4_pdn.log flow/pdn.tcl
+
+$(FLOW_BUILD)/5_place_global.odb: $(STAMPS)/place.sha256
+	PLACE_GLOBAL_ONLY=1 $(OPENROAD) -log $(LOGS)/5_place_global.log flow/place.tcl
+
+$(FLOW_BUILD)/5_place.odb $(FLOW_BUILD)/5_place.def &: $(STAMPS)/place.sha256
+	$(OPENROAD) -log $(LOGS)/5_place.log flow/place.tcl
+
+# layout picture, cells coloured by unit
+$(FLOW_BUILD)/%.png: $(FLOW_BUILD)/5_%.odb flow/layout_dump.py flow/layout_picture.py
+	openroad -python -exit -no_init flow/layout_dump.py $< $(FLOW_BUILD)/$*.boxes > $(LOGS)/$*_picture.log 2>&1
+	klayout -zz -r flow/layout_picture.py -rd boxes=$(FLOW_BUILD)/$*.boxes -rd picture=$@ -rd width=900 -rd height=610
+
+# checks
+unit-tests:
+	bash tests/unit/run.sh
+
+bench:
+	bash tb/run.sh
+
+ci:
+	NUM_THREADS=$(NUM_THREADS) bash scripts/ci.sh

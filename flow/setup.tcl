@@ -1,0 +1,64 @@
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set build $::env(FLOW_BUILD)
+set sram RM_IHPSG13_1P_512x64_c2_bm_bist
+
+# libraries and design
+proc load_block {source} {
+  global kit sram
+  if {[file extension $source] eq ".v"} {
+    read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+    read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+    read_lef $kit/sg13g2_sram/lef/$sram.lef
+  } else {
+    read_db $source
+  }
+
+  define_corners slow fast
+  read_liberty -corner slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  read_liberty -corner slow $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
+  read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+  read_liberty -corner fast $kit/sg13g2_sram/lib/${sram}_fast_1p32V_m55C.lib
+
+  # routing settings need the tracks, which the floorplan makes
+  if {[file extension $source] eq ".v"} {
+    read_verilog $source
+    link_design tbd_integrator
+  } else {
+    stage_settings
+  }
+}
+
+# stage settings
+proc stage_settings {} {
+  set_dont_use {
+    sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_sighold
+    sg13g2_sdfrbp_* sg13g2_sdfrbpq_2 sg13g2_sdfbbp_*
+    sg13g2_dlygate4sd*
+    sg13g2_lgcp_1 sg13g2_slgcp_1
+    sg13g2_dfrbp_* sg13g2_dfrbpq_2
+    sg13g2_dl*
+  }
+
+  # wire parasitics before extraction
+  set_wire_rc -signal -layers {Metal2 Metal3}
+  set_wire_rc -clock -layers {Metal4 Metal5}
+
+  # routing layers
+  set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+  # Metal2 carries every macro pin and most cell pins, so it is derated hardest.
+  set_global_routing_layer_adjustment Metal2 0.65
+  set_global_routing_layer_adjustment Metal3 0.5
+  set_global_routing_layer_adjustment Metal4-Metal5 0.15
+}
+
+# tracks
+proc make_block_tracks {} {
+  # Tracks on every routing layer follow the cells' pin grid, 0.48 um across and
+  # 0.42 um up, because the technology pitches of the vertical layers miss it.
+  foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+  }
+  make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+  make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+}
