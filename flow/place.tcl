@@ -33,6 +33,9 @@ if {[string match *Warning* $setup_messages]} {
 buffer_ports -inputs -outputs
 global_placement -density 0.65 -pad_left 1 -pad_right 1
 write_db $build/5_place_global.odb
+
+# scan chains by location, before legalization
+source [file dirname [info script]]/stitch.tcl
 if {[info exists ::env(PLACE_GLOBAL_ONLY)] && $::env(PLACE_GLOBAL_ONLY)} {
   exit
 }

@@ -179,16 +179,19 @@ module spoke_ctrl #(
       slot_theta[1] <= '0;
       slot_offset <= '0;
     end else begin
-      if (header_open) begin
-        slot_decay[8*!header_slot +: 8] <= decay;
-        slot_threshold[8*!header_slot +: 8] <= threshold;
-        slot_llr[256*!header_slot +: 256] <= llr;
-      end
-      if (header_valid) begin
-        slot_theta[header_slot] <= beat_data[11:0];
-      end
-      if (start) begin
-        slot_offset[3*header_slot +: 3] <= 3'(range_shift - 10'sd1);
+      // slots by constant index: a variable part-select on the left simulates wrongly once synthesized
+      for (int slot = 0; slot < 2; slot++) begin
+        if (header_open && header_slot != 1'(slot)) begin
+          slot_decay[8*slot +: 8] <= decay;
+          slot_threshold[8*slot +: 8] <= threshold;
+          slot_llr[256*slot +: 256] <= llr;
+        end
+        if (header_valid && header_slot == 1'(slot)) begin
+          slot_theta[slot] <= beat_data[11:0];
+        end
+        if (start && header_slot == 1'(slot)) begin
+          slot_offset[3*slot +: 3] <= 3'(range_shift - 10'sd1);
+        end
       end
     end
   end

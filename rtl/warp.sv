@@ -59,6 +59,7 @@ module warp #(
   logic signed [39:0]  sum;
   logic signed [39:0]  round;
   logic signed [24:0]  band_value;
+  logic [3:0]          band_limited;
   logic signed [13:0]  sine_scaled;
 
   assign clk = clk_group[GROUP];
@@ -234,6 +235,16 @@ module warp #(
   // results
   assign band_value = 25'(sum >>> 15);
 
+  always_comb begin
+    if (band_value > 25'sd6) begin
+      band_limited = 4'd6;
+    end else if (band_value < -25'sd6) begin
+      band_limited = 4'b1010;
+    end else begin
+      band_limited = band_value[3:0];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       range_ready <= 1'b0;
@@ -251,12 +262,10 @@ module warp #(
       end
       if (operation2 == OP_BAND) begin
         bands_ready <= {1'b0, band2} + 7'd1;
-        if (band_value > 25'sd6) begin
-          azimuth_shift[4*band2 +: 4] <= 4'd6;
-        end else if (band_value < -25'sd6) begin
-          azimuth_shift[4*band2 +: 4] <= 4'b1010;
-        end else begin
-          azimuth_shift[4*band2 +: 4] <= band_value[3:0];
+        for (int b = 0; b < 64; b++) begin
+          if (band2 == 6'(b)) begin
+            azimuth_shift[4*b +: 4] <= band_limited;
+          end
         end
       end
     end
