@@ -61,3 +61,8 @@ reason = "framing is by tuser and a 512-beat count, and the register file has no
 what = "unread_input"
 names = ["video_tdata"]
 reason = "the likelihood table is indexed by the top five amplitude bits, so bits 2 to 0 of each data byte feed nothing outside the header fields"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup*"]
+reason = "lockup latch where a group-3 chain passes from the register tree to the core tree; it is open while the launching clock is low"

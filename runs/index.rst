@@ -1,0 +1,57 @@
+Runs
+====
+
+Each row is one run of the flow on the full design. Slack is at the slow
+corner (1.08 V, 125 C) with 5% derates and the specification's uncertainty,
+with ideal clocks before the clock tree. Hold is not judged before the tree.
+Area is standard-cell area without the banks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 12 9 9 8 9 8 21
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - place-1
+     - 8 lanes, first RTL
+     - legalization, unfinished
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 604,751 (synthesis)
+   * - place-2
+     - 8 lanes, first RTL
+     - detailed placement
+     - -3.421
+     - -146.8
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - place-3
+     - 4 lanes, pair compare before mask
+     - detailed placement, setup repair
+     - +0.014
+     - 0.0
+     - n/a
+     - n/a
+     - n/a
+     - 560,807 (synthesis)
+
+Records
+-------
+
+.. toctree::
+   :maxdepth: 1
+
+   synthesis-1
+   place-1
