@@ -291,7 +291,7 @@ def self_test(data, synth_area):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("database", nargs="?", default=os.path.join(ROOT, "build", "flow", "4_place.odb"))
+    parser.add_argument("database", nargs="?", default=os.path.join(ROOT, "build", "flow", "5_place_global.odb"))
     parser.add_argument("--synth-area", default=os.path.join(ROOT, "build", "flow", "synth_area.txt"))
     parser.add_argument("--self-test", action="store_true")
     args = parser.parse_args()

@@ -47,7 +47,7 @@ step early signoff_step build/ci/early.log signoff/tbd_integrator.toml \
 
 step targets python3 scripts/check_targets.py build/flow/5_place_global.odb
 
-step targets_negative python3 scripts/check_targets.py --self-test
+step targets_negative python3 scripts/check_targets.py --self-test build/flow/5_place_global.odb
 
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
