@@ -38,7 +38,9 @@ mkdir -p build/ci
 step model python3 model/test_model.py
 
 step function signoff_step build/ci/function.log signoff/tbd_integrator.toml \
-  --only lock,design,bench,mutants --out build/signoff/ci_function
+  --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+
+step four_state bash scripts/four_state_sim.sh --self-test
 
 step place make ci-place NUM_THREADS="$threads"
 

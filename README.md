@@ -55,7 +55,7 @@ and the IHP SG13G2 PDK under `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test, `signoff run --only lock,design,bench,mutants`, the flow through global placement, `signoff run --early` on the placed database and the floorplan and scan target check |
+| `make ci` | the test command: model self-test, `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset simulation, the flow through global placement, `signoff run --early` on the placed database and the floorplan and scan target check |
 | `make bench` | the eleven testbench runs in Verilator |
 | `make unit-tests` | unit tests of the ring buffer, lanes, peak detection and BIST |
 | `make place` | synthesis, floorplan, scan replacement, grid and placement |
