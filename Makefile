@@ -19,13 +19,18 @@ export FLOW_BUILD RTL_FILES LANES CHANNEL SDC_FILE
 STAMPS = $(FLOW_BUILD)/stamps
 LOGS = $(FLOW_BUILD)/logs
 
-.PHONY: synth floorplan scan pdn place ci-place ci unit-tests bench grid-drop FORCE
+.PHONY: synth floorplan scan pdn place cts route gds views final ci-place ci unit-tests bench signoff grid-drop FORCE
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 scan: $(FLOW_BUILD)/3_scan.odb
 pdn: $(FLOW_BUILD)/4_pdn.odb
 place: $(FLOW_BUILD)/5_place.odb $(FLOW_BUILD)/place.png
+cts: $(FLOW_BUILD)/6_cts.odb
+route: $(FLOW_BUILD)/final.odb
+gds: $(FLOW_BUILD)/final.gds
+views: $(FLOW_BUILD)/views/tbd_integrator.lef
+final: route gds views
 ci-place: $(FLOW_BUILD)/5_place_global.odb
 
 # static drop of the placed grid with the six taps as sources
@@ -39,12 +44,23 @@ stamp_synth = flow/synth.tcl flow/abc.script $(RTL_FILES)
 stamp_floorplan = flow/setup.tcl flow/floorplan.tcl $(FLOW_BUILD)/synth.v $(FLOW_BUILD)/synth_area.txt
 stamp_scan = flow/setup.tcl flow/scan.tcl $(FLOW_BUILD)/2_floorplan.odb $(FLOW_BUILD)/synchronizers.txt
 stamp_pdn = flow/setup.tcl flow/pdn.tcl $(FLOW_BUILD)/3_scan.odb
-stamp_place = flow/setup.tcl flow/place.tcl $(FLOW_BUILD)/4_pdn.odb $(SDC_SOURCES)
+stamp_place = flow/setup.tcl flow/place.tcl flow/stitch.tcl $(FLOW_BUILD)/4_pdn.odb $(SDC_SOURCES)
+stamp_cts = flow/setup.tcl flow/cts.tcl $(cts_input) $(SDC_SOURCES)
+stamp_route = flow/setup.tcl flow/route.tcl $(FLOW_BUILD)/6_cts.odb $(SDC_SOURCES)
+stamp_gds = flow/gds.py $(FLOW_BUILD)/final.def
+stamp_views = flow/setup.tcl flow/views.tcl $(FLOW_BUILD)/final.odb $(wildcard constraints/*)
+
+# the placed database already holds the stitched chains
+cts_input = $(FLOW_BUILD)/5_place.odb
 
 $(STAMPS)/floorplan.sha256: $(FLOW_BUILD)/synth.v
 $(STAMPS)/scan.sha256: $(FLOW_BUILD)/2_floorplan.odb
 $(STAMPS)/pdn.sha256: $(FLOW_BUILD)/3_scan.odb
 $(STAMPS)/place.sha256: $(FLOW_BUILD)/4_pdn.odb
+$(STAMPS)/cts.sha256: $(cts_input)
+$(STAMPS)/route.sha256: $(FLOW_BUILD)/6_cts.odb
+$(STAMPS)/gds.sha256: $(FLOW_BUILD)/final.def
+$(STAMPS)/views.sha256: $(FLOW_BUILD)/final.odb
 
 $(STAMPS)/%.sha256: FORCE
 	@mkdir -p $(@D)
@@ -71,6 +87,21 @@ $(FLOW_BUILD)/5_place_global.odb: $(STAMPS)/place.sha256
 $(FLOW_BUILD)/5_place.odb $(FLOW_BUILD)/5_place.def &: $(STAMPS)/place.sha256
 	$(OPENROAD) -log $(LOGS)/5_place.log flow/place.tcl
 
+$(FLOW_BUILD)/6_cts.odb: $(STAMPS)/cts.sha256
+	$(OPENROAD) -log $(LOGS)/6_cts.log flow/cts.tcl
+
+$(FLOW_BUILD)/7_route.odb $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def &: $(STAMPS)/route.sha256
+	$(OPENROAD) -log $(LOGS)/7_route.log flow/route.tcl
+
+$(FLOW_BUILD)/final.gds: $(STAMPS)/gds.sha256
+	$(PYTHON_EXE) flow/gds.py $(FLOW_BUILD)/final.def $@ > $(LOGS)/8_gds.log 2>&1
+
+# layout views first, since the timing models read their parasitics
+$(FLOW_BUILD)/views/tbd_integrator.lef: $(STAMPS)/views.sha256
+	for view in layout slow typ fast func shift capture; do \
+	  VIEW=$$view $(OPENROAD) -log $(LOGS)/9_views_$$view.log flow/views.tcl || exit 1; \
+	done
+
 # layout picture, cells coloured by unit
 $(FLOW_BUILD)/%.png: $(FLOW_BUILD)/5_%.odb flow/layout_dump.py flow/layout_picture.py
 	openroad -python -exit -no_init flow/layout_dump.py $< $(FLOW_BUILD)/$*.boxes > $(LOGS)/$*_picture.log 2>&1
@@ -85,3 +116,13 @@ bench:
 
 ci:
 	NUM_THREADS=$(NUM_THREADS) bash scripts/ci.sh
+
+# full sign-off from a clean checkout: every stage to GDS, the command in both IR cases, and the own checks
+signoff: final
+	signoff run signoff/tbd_integrator.toml -j $(NUM_THREADS) --out build/signoff/tbd_integrator-func
+	signoff run signoff/tbd_integrator.toml -j $(NUM_THREADS) -D power_case=shift -D power_workload=test=shift \
+	  --only power,ir --out build/signoff/tbd_integrator-shift
+	bash scripts/scan_shift_sim.sh $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/scan_chains.txt
+	bash scripts/four_state_sim.sh $(FLOW_BUILD)/final.odb
+	DATABASE=$(FLOW_BUILD)/final.odb openroad -exit -no_init scripts/shift_edges.tcl
+	bash scripts/mbist_netlist_sim.sh $(FLOW_BUILD)/final.odb

@@ -101,9 +101,10 @@ The four groups then shift at 25 MHz on ``clk_test`` edges 10 ns apart.
 Group g is clocked on the edges at which the phase counter holds g, so each
 group takes every fourth edge. The counter is cleared by every ``clk_core``
 edge outside shift, and after at least one such edge, group 0 takes the
-first ``clk_test`` edge after ``scan_en`` rises. ``scan_phase`` toggles after
-every group-0 edge and shows the tester which edges belong to group 0 in any
-case.
+first ``clk_test`` edge after ``scan_en`` rises. Counting that edge as edge 1,
+group g is clocked on edges 4n + g + 1, and ``scan_phase`` toggles after
+edges 1, 5, 9 and so on. Because it toggles after every group-0 edge, it
+shows the tester which edges belong to group 0 in any case.
 
 ``scan_in[c]`` is sampled and ``scan_out[c]`` is launched on the clock of
 group c / 4. With the 16 ns budgets of :doc:`interface`, the tester must

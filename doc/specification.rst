@@ -485,8 +485,11 @@ Test clocking
 ``clk_core`` enters a root mux that selects ``clk_test`` while
 ``test_mode`` and ``scan_en`` are both high. Behind it, the bank gate, which
 is off while ``test_mode`` is high, drives the 32 clock pins of the macros,
-so the banks are not clocked in shift or capture. Four group gates behind
-the same mux drive the four groups' core registers (``clk_group[3:0]``).
+so the banks are not clocked in shift or capture. While ``test_mode`` is
+high the banks hold their contents and are neither read nor written, so a
+refill spoke taken in capture completes its bank's tag but leaves the bank's
+words unchanged. Four group gates behind the same mux drive the four groups'
+core registers (``clk_group[3:0]``).
 ``clk_reg`` enters its own root mux, whose single group gate drives the
 register-domain flops, all of which belong to group 3.
 

@@ -3,7 +3,8 @@ Runs
 
 Each row is one run of the flow on the full design. Slack is at the slow
 corner (1.08 V, 125 C) with 5% derates and the specification's uncertainty,
-with ideal clocks before the clock tree. Hold is not judged before the tree.
+with ideal clocks before the clock tree and placement parasitics until routing.
+Hold is not judged before the tree.
 Area is standard-cell area without the banks.
 
 .. list-table::
@@ -46,6 +47,15 @@ Area is standard-cell area without the banks.
      - n/a
      - n/a
      - 560,807 (synthesis)
+   * - cts-1
+     - 4 lanes, chains stitched
+     - clock tree, setup and hold repair
+     - -0.001
+     - -0.001
+     - +0.028 (fast)
+     - n/a
+     - n/a
+     - 767,207 (banks excluded)
 
 Records
 -------
@@ -55,3 +65,4 @@ Records
 
    synthesis-1
    place-1
+   cts-1

@@ -1,5 +1,6 @@
 include = "signoff/tbd_integrator.limits.toml"
 design = "design.json"
+name = "tbd_integrator-$power_case"
 patience = 4
 related_clocks = [["clk_core", "clk_reg"]]
 
@@ -23,9 +24,14 @@ sdc = ["constraints/shift.sdc"]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
 
+# the shift IR case: -D power_case=shift -D power_workload=test=shift
+[vars]
+power_case = "func"
+power_workload = "test=workload"
+
 [power]
-workload = "test=workload"
-mode = "func"
+workload = "$power_workload"
+mode = "$power_case"
 
 # clocks, resets and test controls, and the interfaces outside their own modes
 [[timing.port]]

@@ -383,6 +383,7 @@ module tbd_tb;
   longint header_cycle [MAX_SPOKES];
   longint data_cycles [$];
   longint last_data_cycle;
+  longint last_video_cycle;
   longint min_data_interval;
   int config_done;
 
@@ -394,6 +395,8 @@ module tbd_tb;
     forever begin
       @(posedge clk_core);
       video_took = video_tvalid && video_tready;
+      if (video_took)
+        last_video_cycle = core_cycle;
       if (video_took && video_inserting) begin
         video_inserting = 1'b0;
         video_insert_at = -1;
@@ -509,8 +512,10 @@ module tbd_tb;
   int score_ready_percent;
   int det_ready_percent;
   longint score_stall_until;
+  longint det_stall_until;
   longint last_score_ready_low;
 
+  // after a detection stall the port is ready for 16 cycles, so that the stored detections leave back to back
   initial begin
     score_tready = 1'b0;
     det_tready = 1'b0;
@@ -518,6 +523,10 @@ module tbd_tb;
       @(negedge clk_core);
       score_tready = $urandom_range(99) < score_ready_percent && core_cycle >= score_stall_until;
       det_tready = $urandom_range(99) < det_ready_percent;
+      if (core_cycle < det_stall_until)
+        det_tready = 1'b0;
+      else if (core_cycle < det_stall_until + 16)
+        det_tready = 1'b1;
     end
   end
 
@@ -790,6 +799,8 @@ module tbd_tb;
   int scan_phase_changes;
   int scan_phase_last_rise;
   int scan_phase_gaps_wrong;
+  int scan_phase_edges_wrong;
+  int shift_first_rise;
   bit scan_phase_seen;
 
   always @(scan_phase) begin
@@ -800,6 +811,8 @@ module tbd_tb;
       end else begin
         if (scan_phase_changes > 0 && test_clock_rises - scan_phase_last_rise != 4)
           scan_phase_gaps_wrong++;
+        if ((test_clock_rises - shift_first_rise) % 4 != 0)
+          scan_phase_edges_wrong++;
         scan_phase_changes++;
         scan_phase_last_rise = test_clock_rises;
       end
@@ -959,11 +972,15 @@ module tbd_tb;
   endtask
 
   task automatic test_backpressure();
+    int backlog;
+    int backlog_most;
+    longint stall_start;
     group_start();
     start_case("workload", 15, 65);
     // a stray header inside a video spoke and inside a refill spoke, both to be dropped
     video_insert_at = 5 * SPOKE_BEATS + 300;
     refill_insert_at = 20 * SPOKE_BEATS + 100;
+    backlog_most = 0;
     fork
       begin
         while (checking) begin
@@ -971,9 +988,34 @@ module tbd_tb;
           score_stall_until = core_cycle + $urandom_range(20, 120);
         end
       end
+      // a detection stall lasts until the credits have stopped the video port for 400 cycles, by
+      // which time the detection FIFO is full, and the backlog is counted as it drains
+      begin
+        while (checking) begin
+          cycles($urandom_range(1000, 3000));
+          stall_start = core_cycle;
+          det_stall_until = core_cycle + 30000;
+          while (core_cycle - stall_start < 1500 || (core_cycle - last_video_cycle < 400 && core_cycle - stall_start < 20000))
+            @(posedge clk_core);
+          det_stall_until = core_cycle + 1;
+          backlog = 0;
+          repeat (16) begin
+            @(posedge clk_core);
+            if (det_tvalid && det_tready)
+              backlog++;
+            else if (backlog > 0)
+              break;
+          end
+          if (backlog > backlog_most)
+            backlog_most = backlog;
+        end
+      end
     join_none
-    wait_outputs(120000);
+    wait_outputs(160000);
     stop_traffic();
+    $display("at most %0d detections left back to back after a detection stall", backlog_most);
+    if (backlog_most < 9)
+      fail("the detection FIFO and its output register were never seen full");
     group_end("backpressure scores and detections");
     group_start();
     if (video_insert_at >= 0 || refill_insert_at >= 0)
@@ -1492,11 +1534,25 @@ module tbd_tb;
     group_end("BIST requested in mid-spoke, traffic resumed");
   endtask
 
+  // stop both functional clocks low, change a test pin, and run them again
+  task automatic set_test_pins(input bit mode, input bit enable);
+    @(negedge clk_reg);
+    functional_clocks_on = 1'b0;
+    @(negedge clk_core);
+    #20.0;
+    test_mode = mode;
+    #20.0;
+    scan_en = enable;
+    #20.0;
+    functional_clocks_on = 1'b1;
+  endtask
+
   task automatic test_shift();
     int toggles;
+    longint start;
     group_start();
 
-    // stop both functional clocks low
+    // group 0 takes clk_test edges 1, 5, 9 and so on after scan_en rises
     @(negedge clk_reg);
     functional_clocks_on = 1'b0;
     @(negedge clk_core);
@@ -1504,10 +1560,12 @@ module tbd_tb;
     test_mode = 1'b1;
     #20.0;
     scan_en = 1'b1;
+    shift_first_rise = test_clock_rises + 1;
     #20.0;
     scan_phase_seen = 1'b1;
     scan_phase_changes = 0;
     scan_phase_gaps_wrong = 0;
+    scan_phase_edges_wrong = 0;
     run_test_clock(48);
     #20.0;
     scan_en = 1'b0;
@@ -1516,8 +1574,9 @@ module tbd_tb;
     #20.0;
     toggles = scan_phase_changes;
     $display("scan_phase changed %0d times in 48 clk_test cycles", toggles);
-    if (toggles < 11 || toggles > 12 || scan_phase_gaps_wrong != 0)
-      fail($sformatf("scan_phase changed %0d times, %0d times not four clk_test cycles after the last", toggles, scan_phase_gaps_wrong));
+    if (toggles != 12 || scan_phase_gaps_wrong != 0 || scan_phase_edges_wrong != 0)
+      fail($sformatf("scan_phase changed %0d times in 48 clk_test cycles, %0d times not four cycles after the last, %0d times off edges 1, 5, 9 and so on",
+                     toggles, scan_phase_gaps_wrong, scan_phase_edges_wrong));
     functional_clocks_on = 1'b1;
     group_end("shift clocks and scan_phase");
 
@@ -1527,11 +1586,62 @@ module tbd_tb;
     both_resets();
     start_case("short");
     wait_outputs(40000);
+    start = core_cycle;
+    while (refill_index < n_refill && core_cycle - start < 20000)
+      @(posedge clk_core);
     stop_traffic();
+    if (refill_index < n_refill)
+      fail("the refill source did not finish the short case");
     group_end("short case after shift");
+
+    // a refill of spokes first + 2 to first + 4 in capture carries all-one words that the banks
+    // must not take, so a repeat of video spoke first + 3 in func still scores as in the short case
+    group_start();
+    for (int spoke = 9; spoke <= 11; spoke++)
+      for (int beat = 1; beat < SPOKE_BEATS; beat++)
+        refill_mem[spoke * SPOKE_BEATS + beat] = {4'b0, 64'hFFFF_FFFF_FFFF_FFFF};
+    set_test_pins(1'b1, 1'b0);
+    cycles(4);
+    refill_index = 9 * SPOKE_BEATS;
+    refill_stop = 12 * SPOKE_BEATS;
+    refill_live = 0;
+    refill_restart = 1'b1;
+    refill_on = 1'b1;
+    start = core_cycle;
+    while (refill_index < refill_stop && core_cycle - start < 4000)
+      @(posedge clk_core);
+    if (refill_index < refill_stop)
+      fail($sformatf("the refill in capture stopped at beat %0d of spoke %0d", refill_index % SPOKE_BEATS, refill_index / SPOKE_BEATS));
+    cycles(16);
+    @(negedge clk_core);
+    refill_on = 1'b0;
+    set_test_pins(1'b0, 1'b0);
+    cycles(4);
+    video_index = 3 * SPOKE_BEATS;
+    video_stop = 4 * SPOKE_BEATS;
+    video_headers = 3;
+    video_header_limit = n_spokes;
+    video_live = 0;
+    config_done = 3;
+    config_epoch++;
+    data_cycles.delete();
+    score_next = 3 * DATA_BEATS;
+    score_end = 4 * DATA_BEATS;
+    det_next = det_first[3];
+    det_end = det_first[4];
+    checking = 1'b1;
+    config_on = 1'b1;
+    video_on = 1'b1;
+    wait_outputs(20000);
+    stop_traffic();
+    group_end("banks unchanged by a refill in capture");
   endtask
 
   task automatic test_powerup_refill();
+    logic [31:0] data;
+    logic [1:0] response;
+    logic [67:0] right_header;
+    longint start;
     group_start();
     start_case("short");
     // the source starts inside a spoke it will never finish
@@ -1544,6 +1654,39 @@ module tbd_tb;
     check_count(n_spokes);
     stop_traffic();
     group_end("refill out of phase after power-up");
+
+    // the bank of spoke first - 7 first gets the spoke 16 before it, with the right data
+    group_start();
+    core_reset(6);
+    cycles(4);
+    @(posedge clk_core);
+    start_case("short");
+    right_header = refill_mem[0];
+    refill_mem[0][11:0] = 12'(first_azimuth - 7 - 16);
+    refill_stop = 15 * SPOKE_BEATS;
+    start = core_cycle;
+    while (refill_index < refill_stop && core_cycle - start < 20000)
+      @(posedge clk_core);
+    if (refill_index < refill_stop)
+      fail($sformatf("the refill stopped at beat %0d of spoke %0d before the window was written", refill_index % SPOKE_BEATS, refill_index / SPOKE_BEATS));
+    cycles(200);
+    axil_read(ADDR_STATUS, data, response);
+    if (data[17:16] !== 2'b01 || video_headers != 1 || video_live != DATA_BEATS)
+      fail($sformatf("STATUS %08h with a window bank 16 spokes off: expected waiting for window, no spoke active, no data beat taken", data));
+
+    // then the right spoke, and the refill goes on after the window
+    @(posedge clk_core);
+    refill_mem[0] = right_header;
+    refill_index = 0;
+    refill_jump_from = SPOKE_BEATS;
+    refill_jump_to = 15 * SPOKE_BEATS;
+    refill_stop = n_refill;
+    refill_live = 0;
+    refill_restart = 1'b1;
+    wait_outputs(40000);
+    check_count(n_spokes);
+    stop_traffic();
+    group_end("window bank 16 spokes off");
   endtask
 
   // watchdog
@@ -1606,7 +1749,9 @@ module tbd_tb;
     score_ready_percent = 100;
     det_ready_percent = 100;
     score_stall_until = 0;
+    det_stall_until = -100;
     last_score_ready_low = 0;
+    last_video_cycle = 0;
     min_data_interval = 1000;
     max_latency = 0;
     n_spokes = 0;
@@ -1637,7 +1782,7 @@ module tbd_tb;
         test_workload();
       end
       "backpressure": begin
-        watchdog_cycles = 120000;
+        watchdog_cycles = 160000;
         test_backpressure();
       end
       "late_refill": begin
@@ -1673,7 +1818,7 @@ module tbd_tb;
         test_shift();
       end
       "powerup_refill": begin
-        watchdog_cycles = 40000;
+        watchdog_cycles = 60000;
         test_powerup_refill();
       end
       default: fail($sformatf("unknown test %s", test_name));
