@@ -13,5 +13,6 @@ streams out the new scores and the range-peak detections.
    interface
    integration
    constraints
+   clocking
    floorplan
    design_review

@@ -1,0 +1,142 @@
+Clocking
+========
+
+The block has two functional clocks and one test clock. ``clk_core`` and
+``clk_test`` meet in the core root mux (``clocks.core_root.selector``), and
+``clk_reg`` and ``clk_test`` in the register root mux
+(``clocks.reg_root.selector``). Both muxes stand at the clock pins on the west
+edge. Behind them, six latch-based gates drive the six clock trees of the
+block. ``flow/cts.tcl`` builds the trees, sets their relative delays and
+repairs timing against them.
+
+Trees
+-----
+
+==========  ==================================  =======  ==================================
+Tree        Gate                                Sinks    Sinks are
+==========  ==================================  =======  ==================================
+core0       ``clocks.group[0].gate.latch_gate``  1,591   group 0 registers
+core1       ``clocks.group[1].gate.latch_gate``  1,584   group 1 registers
+core2       ``clocks.group[2].gate.latch_gate``  1,568   group 2 registers
+core3       ``clocks.group[3].gate.latch_gate``  1,206   group 3 core registers
+reg         ``clocks.reg_gate.latch_gate``         370   register-domain flops (group 3)
+bank        ``clocks.bank_gate.latch_gate``         32   ``A_CLK`` and ``A_BIST_CLK`` of the banks
+==========  ==================================  =======  ==================================
+
+The core root mux also clocks the two-bit phase counter and the core reset
+synchronizer, and the register root mux the register reset synchronizer.
+These six flops sit next to the muxes and are left on the root nets.
+
+Each gate is moved before the trees are built to the centroid of its own
+sinks, held at least 20 um inside the spine between the bank columns. A tree
+then reaches at most about half the die from its gate, and the run from the
+clock pins on the west edge to the gates is common to all trees, so clock
+reconvergence pessimism removal takes its derate out of paths between groups.
+
+The trees are built by ``clock_tree_synthesis`` on the named gate outputs and
+the core root net. The kit's Liberty limits every net to a fanout of 8, so leaf
+clusters hold at most 8 sinks within 60 um, and the trunks are buffered every
+150 um with ``sg13g2_buf_4`` and ``sg13g2_buf_8``. Naming the nets keeps the
+tool from balancing the bank tree against the register trees, which would take
+away the bank lead described below. Dummy loads are turned off, because the
+tool has no layout for its dummy inverter here.
+
+The six trees are then set against each other by chains of ``sg13g2_buf_2``
+inserted between a gate and its tree. Buffers are added one at a time, at the
+gate, until the mean late arrival of the tree's leaves at the slow corner is
+within 40 ps of its target:
+
+1. The four core trees are brought to a common target, the latest of them or
+   the bank arrival plus 1.0 ns, whichever is later.
+2. The register tree is brought to the same target, so that paths between
+   ``clk_reg`` and ``clk_core`` see no skew from the trees and the group-3
+   registers of both domains shift on one edge.
+
+The same chains serve in every mode, because the gates lie behind the root
+muxes.
+
+Bank clock lead
+---------------
+
+A bank samples its inputs on ``A_CLK``, and its input hold at the slow corner
+is up to 1.05 ns on ``A_DIN`` and 0.85 ns on ``A_ADDR``. The registers that
+drive those inputs stand in the channels and are clocked by the core trees.
+With the bank clock at the same time as theirs, every one of some 1,500 bank
+inputs would need about 1 ns of hold buffering. The bank clock is therefore
+made to lead the channel registers by about 1 ns, so that the registers'
+clock-to-output and wire cover the rest of the hold at both corners.
+
+The lead moves the same time out of the paths into the banks and into the
+read path. Address, enable and write data then have 8.695 ns less the lead
+less the banks' setup, which leaves several nanoseconds. The read path
+gains the lead, which it needs, since ``A_DOUT`` is valid up to 6.59 ns after
+``A_CLK`` at the slow corner.
+
+The lead is measured between the mean late arrival at the 32 bank clock pins
+and the mean late arrival at the clock pins of the registers that reach a
+bank input through buffers only (760 registers). It is set at the slow corner
+and scales with the cell delays, so it is smaller at the fast corner, where the
+banks' hold is smaller too.
+
+Results
+-------
+
+The figures below are from run cts-2 (``make cts`` on the stitched placement at
+LANES = 4). Insertion is the mean late arrival at a tree's leaves from the clock
+pin, and skew is the spread between its earliest and latest leaf, both without
+derates.
+
+=======  ===============  ==========  ===============  ==========
+Tree     Insertion, slow  Skew, slow  Insertion, fast  Skew, fast
+=======  ===============  ==========  ===============  ==========
+core0    3.610 ns         0.245 ns    1.544 ns         0.125 ns
+core1    3.657 ns         0.258 ns    1.562 ns         0.129 ns
+core2    3.677 ns         0.365 ns    1.577 ns         0.212 ns
+core3    3.663 ns         0.228 ns    1.565 ns         0.111 ns
+reg      3.756 ns         0.209 ns    1.692 ns         0.097 ns
+bank     2.619 ns         0.034 ns    1.109 ns         0.018 ns
+=======  ===============  ==========  ===============  ==========
+
+==========================  ========  ========
+Quantity                    Slow      Fast
+==========================  ========  ========
+Channel registers, mean     3.692 ns  1.586 ns
+Bank lead                   1.073 ns  0.477 ns
+==========================  ========  ========
+
+The padding took 6, 7, 5 and 6 buffers on the core trees and 18 on the
+register tree, whose 370 sinks lie close together in the west strip and the
+spine. The trees hold 1,711 buffers besides the pads. The pads are sized
+before the timing repair, whose hold buffers and legalization then move the
+arrivals by up to 0.1 ns, so the register tree ends 0.09 ns after the mean of
+the core trees at the slow corner.
+
+The core2 tree has the widest spread, 0.365 ns at the slow corner, and the
+channel registers, which belong to all four groups, spread over 0.409 ns. The
+bank lead is set for their mean, so the bank clock leads the earliest channel
+register by 0.84 ns at the slow corner.
+
+Repair after the tree
+---------------------
+
+Port budgets count from the mean clock arrival at the port registers, so the
+constraints are read again once ``clock_tree_built`` is set, and the budgets
+then follow the tree. Setup and then hold are repaired with both corners
+loaded and a hold margin of 30 ps. The delay cell ``sg13g2_dlygate4sd3_1`` is
+allowed during hold repair only.
+
+``scan_en`` and ``test_mode`` are constant in the functional constraints, so
+placement leaves their nets unbuffered (``scan_en`` reaches 6,318 pins). The
+clock-tree stage lifts their case analysis for one ``repair_design`` pass
+before the trees are built, which adds about 1,130 buffers.
+
+=========================  ==========  ==========
+Run cts-2, after repair    Slow        Fast
+=========================  ==========  ==========
+Setup WNS                  0.021 ns    2.910 ns
+Setup TNS                  0 ns        0 ns
+Hold WNS                   0.093 ns    0.030 ns
+=========================  ==========  ==========
+
+Hold repair found 1,116 endpoints short and added 541 buffers, and setup
+repair worked on 47 endpoints. The figures come from placement parasitics.

@@ -1,0 +1,275 @@
+source [file dirname [info script]]/setup.tcl
+
+load_block $build/5_place.odb
+
+set block [ord::get_db_block]
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set reports $build/reports
+file mkdir $reports
+
+read_sdc $::env(SDC_FILE)
+
+# test controls
+# The functional constraints hold scan_en and test_mode constant, so the repair in
+# placement leaves their nets at full fanout (over 6,000 scan enables). The case
+# analysis is lifted for one repair pass, which buffers them like any other net.
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+repair_design
+detailed_placement
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# mean, earliest and latest clock arrival in ns
+proc clock_arrival {pins corner} {
+  sta::worst_slack_cmd max
+  set times {}
+  foreach pin $pins {
+    set vertex [lindex [$pin vertices] 0]
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[string match "* $corner *" [$path tag]] && [string match "*(clock prop*" [$path tag]]} {
+        lappend times [expr {[$path arrival] * 1e9}]
+      }
+    }
+    $paths finish
+  }
+  if {[llength $times] == 0} {
+    utl::error FLW 60 "no clock arrival at [llength $pins] pins at the $corner corner"
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  return [list $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+# leaf pins below a driver pin, through buffers
+proc tree_sinks {driver} {
+  set sinks {}
+  set nets [get_nets -of_objects $driver]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach pin [get_pins -of_objects $nets -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      if {[string match sg13g2_buf_* [get_property $cell ref_name]]} {
+        lappend next [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      } else {
+        lappend sinks $pin
+      }
+    }
+    set nets $next
+  }
+  return $sinks
+}
+
+# clock gates
+set gate_names {
+  core0 clocks.group[0].gate.latch_gate
+  core1 clocks.group[1].gate.latch_gate
+  core2 clocks.group[2].gate.latch_gate
+  core3 clocks.group[3].gate.latch_gate
+  bank clocks.bank_gate.latch_gate
+  reg clocks.reg_gate.latch_gate
+}
+set gates {}
+foreach {tree name} $gate_names {
+  set cell [get_cells -quiet $name]
+  if {[llength $cell] != 1} {
+    utl::error FLW 61 "clock gate $name not found"
+  }
+  dict set gates $tree [get_pins -of_objects $cell -filter "direction == output"]
+}
+
+# gates to the spine
+# The root muxes stay at the clock pins on the west edge, but each gate moves to the
+# centroid of its own sinks, held inside the spine. Every tree then starts at most half
+# a die away from its farthest sink, and the run from the west edge is shared by all trees.
+set banks [get_cells -filter "ref_name == $sram"]
+set spine_x0 0
+set spine_x1 [[$block getDieArea] xMax]
+set die_middle [expr {$spine_x1 / 2}]
+foreach bank $banks {
+  set box [[sta::sta_to_db_inst $bank] getBBox]
+  if {[$box xMax] < $die_middle} {
+    set spine_x0 [expr {max($spine_x0, [$box xMax])}]
+  } else {
+    set spine_x1 [expr {min($spine_x1, [$box xMin])}]
+  }
+}
+set spine_margin [expr {round(20.0 * $dbu)}]
+dict for {tree driver} $gates {
+  set xs {}
+  set ys {}
+  foreach pin [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  set x [expr {min(max($x, $spine_x0 + $spine_margin), $spine_x1 - $spine_margin)}]
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  $inst setLocation $x $y
+  utl::info FLW 62 [format "%s gate at %.1f %.1f um, %d sinks" $tree [expr {$x / double($dbu)}] \
+    [expr {$y / double($dbu)}] [llength $xs]]
+}
+detailed_placement
+
+# clock trees
+# Liberty limits every net to a fanout of 8, clock nets too, so leaf clusters hold at
+# most 8 sinks. The nets are named, because the builder would otherwise balance the
+# bank branch against the register trees and take away its lead.
+set tree_nets {clk_core_root}
+dict for {tree driver} $gates {
+  lappend tree_nets [[sta::sta_to_db_net [get_nets -of_objects $driver]] getName]
+}
+clock_tree_synthesis \
+  -clk_nets [join $tree_nets " "] \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+  -root_buf sg13g2_buf_8 \
+  -sink_clustering_enable \
+  -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 150 \
+  -apply_ndr none \
+  -dont_use_dummy_load \
+  -repair_clock_nets
+detailed_placement
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# tree leaves
+set sinks {}
+dict for {tree driver} $gates {
+  dict set sinks $tree [tree_sinks $driver]
+}
+
+# channel registers
+# These drive bank inputs through buffers only, and their clock must trail the bank
+# clock to cover the banks' input hold.
+set bank_inputs [get_pins -of_objects $banks -filter "direction == input"]
+set bank_registers {}
+foreach pin $bank_inputs {
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  while {[llength $driver] == 1} {
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {[string match sg13g2_*df* $master]} {
+      lappend bank_registers [get_pins -of_objects $cell -filter "name == CLK"]
+      break
+    }
+    if {![string match sg13g2_buf_* $master]} {
+      break
+    }
+    set input [get_pins -of_objects $cell -filter "direction == input"]
+    set driver [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+  }
+}
+set bank_registers [lsort -unique $bank_registers]
+utl::info FLW 63 "[llength $bank_registers] registers drive bank inputs"
+
+# root padding
+# Buffers are added one at a time between a gate and its tree until the mean
+# slow-corner arrival of the leaves is within 40 ps of the target.
+proc pad_tree {tree driver leaves target} {
+  set step 0
+  lassign [clock_arrival $leaves slow] mean
+  while {$mean < $target - 0.04} {
+    set net [get_nets -of_objects $driver]
+    set location [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation]
+    set x [expr {[lindex $location 0] / 1000.0}]
+    set y [expr {[lindex $location 1] / 1000.0}]
+    insert_buffer -net $net -buffer_cell sg13g2_buf_2 -location [list $x $y] \
+      -buffer_name clock_pad_${tree}_$step -net_name clock_pad_${tree}_$step
+    estimate_parasitics -placement
+    lassign [clock_arrival $leaves slow] mean
+    incr step
+    if {$step > 40} {
+      utl::error FLW 64 "[get_full_name $driver] is still at $mean ns after 40 buffers"
+    }
+  }
+  return $step
+}
+
+proc tree_mean {tree} {
+  global sinks
+  return [lindex [clock_arrival [dict get $sinks $tree] slow] 0]
+}
+
+# core trees to the latest group
+set core_target 0
+foreach tree {core0 core1 core2 core3} {
+  set core_target [expr {max($core_target, [tree_mean $tree])}]
+}
+
+# bank lead
+# The banks' input hold at the slow corner is up to 1.05 ns, so the bank clock must
+# lead the registers at its inputs by about 1 ns. The bank tree is the shorter one,
+# so the core trees are delayed to give the lead.
+set bank_lead 1.0
+set bank_mean [lindex [clock_arrival [dict get $sinks bank] slow] 0]
+set core_target [expr {max($core_target, $bank_mean + $bank_lead)}]
+foreach tree {core0 core1 core2 core3} {
+  set added [pad_tree $tree [dict get $gates $tree] [dict get $sinks $tree] $core_target]
+  utl::info FLW 65 [format "%s padded by %d buffers to %.3f ns" $tree $added [tree_mean $tree]]
+}
+
+# register tree to the core trees
+set added [pad_tree reg [dict get $gates reg] [dict get $sinks reg] $core_target]
+utl::info FLW 66 [format "reg padded by %d buffers to %.3f ns" $added [tree_mean reg]]
+detailed_placement
+
+# tree report
+proc report_trees {file} {
+  global sinks bank_registers
+  set stream [open $file w]
+  puts $stream [format "%-8s %-6s %6s %9s %9s %9s %7s" tree corner sinks mean earliest latest skew]
+  foreach corner {slow fast} {
+    dict for {tree leaves} $sinks {
+      lassign [clock_arrival $leaves $corner] mean low high
+      puts $stream [format "%-8s %-6s %6d %9.3f %9.3f %9.3f %7.3f" $tree $corner [llength $leaves] $mean $low $high [expr {$high - $low}]]
+    }
+    lassign [clock_arrival $bank_registers $corner] mean low high
+    puts $stream [format "%-8s %-6s %6d %9.3f %9.3f %9.3f %7.3f" channel $corner [llength $bank_registers] $mean $low $high [expr {$high - $low}]]
+    set lead [expr {$mean - [lindex [clock_arrival [dict get $sinks bank] $corner] 0]}]
+    puts $stream [format "bank lead at %s: %.3f ns" $corner $lead]
+  }
+  close $stream
+}
+estimate_parasitics -placement
+report_trees $reports/cts_trees_built.txt
+
+# port budgets follow the tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
+# repair with both corners
+# Delay cells are allowed for hold here only, where they take the place of chains of buffers.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_pin_swap -repair_tns 100 -verbose
+unset_dont_use sg13g2_dlygate4sd3_1
+repair_timing -hold -hold_margin 0.03 -verbose
+set_dont_use sg13g2_dlygate4sd3_1
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_db $build/6_cts.odb
+
+# reports
+estimate_parasitics -placement
+report_trees $reports/cts_trees.txt
+foreach corner {slow fast} {
+  report_checks -path_delay max -corner $corner -group_path_count 10 -fields {slew cap fanout} \
+    -digits 3 > $reports/cts_setup_$corner.txt
+  report_checks -path_delay min -corner $corner -group_path_count 10 -fields {slew cap fanout} \
+    -digits 3 > $reports/cts_hold_$corner.txt
+}
+set stream [open $reports/cts_summary.txt w]
+foreach corner {slow fast} {
+  puts $stream [format "%s setup wns %.3f tns %.3f hold wns %.3f tns %.3f" $corner \
+    [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+    [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+}
+close $stream
+report_design_area

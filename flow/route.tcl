@@ -1,0 +1,133 @@
+source [file dirname [info script]]/setup.tcl
+load_block $build/6_cts.odb
+
+set block [ord::get_db_block]
+set reports $build/reports
+file mkdir $reports
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
+proc write_timing_summary {file} {
+  set stream [open $file w]
+  foreach corner {slow fast} {
+    puts $stream [format "%s setup wns %.3f tns %.3f hold wns %.3f tns %.3f" $corner \
+      [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+      [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+  }
+  close $stream
+}
+
+proc report_paths {prefix} {
+  global reports sram
+  set bank_inputs [get_pins -of_objects [get_cells -filter "ref_name == $sram"] -filter "direction == input"]
+  foreach corner {slow fast} {
+    report_checks -path_delay max -corner $corner -group_path_count 10 -fields {slew cap fanout} \
+      -digits 3 > $reports/${prefix}_setup_$corner.txt
+    report_checks -path_delay min -corner $corner -group_path_count 10 -fields {slew cap fanout} \
+      -digits 3 > $reports/${prefix}_hold_$corner.txt
+    report_checks -path_delay min -corner $corner -to $bank_inputs -group_path_count 5 \
+      -digits 3 > $reports/${prefix}_bank_hold_$corner.txt
+  }
+}
+
+# global route
+# The router stops on overflow, and the congestion report is kept for the failed database.
+set congestion $reports/route_congestion.rpt
+if {[catch {global_route -congestion_iterations 20 -congestion_report_file $congestion -verbose} message]} {
+  write_db $build/7_route_failed.odb
+  utl::error FLW 70 "global route overflows, see $congestion: $message"
+}
+
+# repair on global-route parasitics
+estimate_parasitics -global_routing
+write_timing_summary $reports/groute_before_repair.txt
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+
+estimate_parasitics -global_routing
+repair_timing -setup -skip_pin_swap -repair_tns 100 -verbose
+unset_dont_use sg13g2_dlygate4sd3_1
+repair_timing -hold -hold_margin 0.03 -verbose
+set_dont_use sg13g2_dlygate4sd3_1
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+
+# antennas
+# The bank LEF carries antenna areas on its inputs, so the repair sees the nets into
+# the banks like any other net.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+check_placement -verbose
+
+estimate_parasitics -global_routing
+write_timing_summary $reports/groute_timing.txt
+report_paths groute
+report_wire_length -global_route -summary > $reports/groute_wire_length.txt
+write_db $build/7_groute.odb
+
+# closure at global route
+# Detailed routing takes most of the run, so it starts only from a global route that
+# is within 0.2 ns of setup and meets hold at both corners.
+foreach corner {slow fast} {
+  if {[sta::worst_slack -corner $corner -max] < -0.2 || [sta::worst_slack -corner $corner -min] < 0} {
+    utl::error FLW 73 "timing at global route is too far from closure at the $corner corner"
+  }
+}
+
+# filler
+# Plain fill only. Decap cells break Metal1 spacing beside some neighbours.
+set fillers {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[string match sg13g2_fill_* [$master getName]]} {
+      lappend fillers [$master getName]
+    }
+  }
+}
+filler_placement $fillers
+check_placement
+
+# detailed route
+set drc_report $reports/route_drc.rpt
+detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
+
+# antenna check
+# A diode added after routing needs a second pass of the router.
+if {[check_antennas -report_file $reports/route_antennas.txt] > 0} {
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+  filler_placement $fillers
+  detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
+  check_antennas -report_file $reports/route_antennas.txt
+}
+if {![design_is_routed]} {
+  utl::error FLW 71 "some nets are not routed"
+}
+
+write_db $build/7_route.odb
+write_db $build/final.odb
+write_def $build/final.def
+
+# reports
+set violations 0
+if {[file exists $drc_report]} {
+  set stream [open $drc_report]
+  set violations [regexp -all -line {^\s*violation type:} [read $stream]]
+  close $stream
+}
+utl::info FLW 72 "router violations: $violations"
+report_wire_length -detailed_route -summary > $reports/route_wire_length.txt
+report_design_area > $reports/route_area.txt
+
+# timing with extracted parasitics
+# The rules hold one process corner, so both timing corners take the same extraction.
+define_process_corner -ext_model_index 0 slow
+extract_parasitics -ext_model_file /opt/orfs/flow/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+write_spef $build/final.spef
+read_spef -corner slow $build/final.spef
+read_spef -corner fast $build/final.spef
+write_timing_summary $reports/route_timing.txt
+report_paths route
