@@ -3,7 +3,7 @@ SHELL := /bin/bash
 
 NUM_THREADS ?= 4
 LANES ?= 4
-CHANNEL ?= 60
+CHANNEL ?= 80
 FLOW_BUILD ?= build/flow
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 SDC_FILE ?= constraints/func.sdc

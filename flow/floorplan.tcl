@@ -56,7 +56,7 @@ utl::info FLW 2 [format "core %.2f x %.2f um, %.3f mm2 (cells %.0f um2, banks %.
 # 0 and 1 at the north end. In a pair the upper bank is R0 with its pins facing down
 # and the lower bank MX with its pins facing up, across the channel.
 set west_strip 120.0
-set channel [expr {[info exists ::env(CHANNEL)] ? $::env(CHANNEL) : 60.0}]
+set channel [expr {[info exists ::env(CHANNEL)] ? $::env(CHANNEL) : 80.0}]
 set back_gap 12.0
 set stack_height [expr {8 * $bank_height + 4 * $channel + 3 * $back_gap}]
 if {$stack_height > $core_height} {
@@ -104,12 +104,12 @@ foreach inst $banks {
 }
 
 # halos and blockages
-# Cells keep 4 um from the pin edge and 6 um from the other edges, which closes the
-# 12 um gap between back-to-back banks. Metal1 and Metal3 are covered by the banks' own
-# obstructions, Metal2 everywhere but its pins, and Metal4 only at 91%, so Metal4 gets
-# a routing blockage over each bank.
+# Cells keep 4 um from the pin edge and 8 um from the other edges, which closes the gap
+# of 12 to 15 um between back-to-back banks, since a cell there could reach no channel.
+# Metal1 and Metal3 are covered by the banks' own obstructions, Metal2 everywhere but its
+# pins, and Metal4 only at 91%, so Metal4 gets a routing blockage over each bank.
 set pin_halo 4.0
-set halo 6.0
+set halo 8.0
 set metal4 [$tech findLayer Metal4]
 foreach inst $banks {
   set box [$inst getBBox]

@@ -29,6 +29,111 @@ if {[string match *Warning* $setup_messages]} {
   utl::error FLW 41 "check_setup is not clean"
 }
 
+# A buffer that repair adds on a net driven inside a fence joins that fence, so legalization
+# keeps it in the channel instead of a gap between banks.
+proc join_driver_fences {block} {
+  set joined 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set input ""
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          set input [$iterm getNet]
+          break
+        }
+      }
+      if {$input eq "" || [llength [$inst getITerms]] > 4} {
+        continue
+      }
+      foreach iterm [$input getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set group [[$iterm getInst] getGroup]
+          if {$group ne "NULL"} {
+            $group addInst $inst
+            incr joined
+            set changed 1
+          }
+        }
+      }
+    }
+  }
+  utl::info FLW 47 "$joined repair buffers joined the fence of their driver"
+}
+
+# fences
+# Nothing below Metal5 crosses a bank column from north to south, so each pair's cells are
+# held in its own channel and the merge cells in the spine. Cells of other units stay out of
+# the channels.
+set dbu [$block getDbUnitsPerMicron]
+set bank_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] &&
+      [regexp {pair\\?\[([0-9]+)\\?\]\.channel\.bank\\?\[([0-9]+)\\?\]} [$inst getName] -> pair side]} {
+    dict set bank_boxes $pair $side [$inst getBBox]
+  }
+}
+if {[dict size $bank_boxes] != 8} {
+  utl::error FLW 43 "found banks of [dict size $bank_boxes] pairs, expected 8"
+}
+
+set channels {}
+set west_edge 0
+set east_edge [[$block getCoreArea] xMax]
+dict for {pair sides} $bank_boxes {
+  set upper [dict get $sides 0]
+  set lower [dict get $sides 1]
+  set region [odb::dbRegion_create $block channel_$pair]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [$upper xMin] [$lower yMax] [$upper xMax] [$upper yMin]
+  dict set channels $pair [odb::dbGroup_create $region channel_$pair]
+  if {$pair % 2 == 0} {
+    set west_edge [expr {max($west_edge, [$upper xMax])}]
+  } else {
+    set east_edge [expr {min($east_edge, [$upper xMin])}]
+  }
+}
+
+# The merge fence is a square at mid-height in the spine, sized for its cells at half density.
+# A region over the whole spine is not honoured by the placer, and the merge cells then drift
+# into the bank columns.
+set merge_area 0
+foreach inst [$block getInsts] {
+  if {[string match {ring.merge.*} [$inst getName]]} {
+    set master [$inst getMaster]
+    set merge_area [expr {$merge_area + [$master getWidth] * double([$master getHeight])}]
+  }
+}
+set core [$block getCoreArea]
+set merge_side [expr {round(sqrt(2.0 * $merge_area))}]
+set merge_x [expr {($west_edge + $east_edge - $merge_side) / 2}]
+set merge_y [expr {([$core yMin] + [$core yMax] - $merge_side) / 2}]
+set spine [odb::dbRegion_create $block merge]
+$spine setRegionType EXCLUSIVE
+odb::dbBox_create $spine $merge_x $merge_y [expr {$merge_x + $merge_side}] [expr {$merge_y + $merge_side}]
+set merge_group [odb::dbGroup_create $spine merge]
+utl::info FLW 46 [format "merge fence %.1f um square" [expr {$merge_side / double($dbu)}]]
+
+set fenced 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  if {[regexp {^ring\.pair\\?\[([0-9]+)\\?\]\.channel\.} $name -> pair]} {
+    [dict get $channels $pair] addInst $inst
+    incr fenced
+  } elseif {[string match {ring.merge.*} $name]} {
+    $merge_group addInst $inst
+    incr fenced
+  }
+}
+utl::info FLW 44 "$fenced cells fenced into the channels and the spine"
+
 # global placement
 buffer_ports -inputs -outputs
 global_placement -density 0.65 -pad_left 1 -pad_right 1
@@ -43,12 +148,14 @@ if {[info exists ::env(PLACE_GLOBAL_ONLY)] && $::env(PLACE_GLOBAL_ONLY)} {
 # repair and legalization
 estimate_parasitics -placement
 repair_design
+join_driver_fences $block
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 
 # setup repair with ideal clocks, hold waits for the tree
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap -verbose
+join_driver_fences $block
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -62,10 +62,34 @@ foreach count_lanes {8 4} {
 # netlist
 elaborate $lanes
 setattr -set synchronizer 1 sync_cell*/t:sg13g2_dfrbpq_1
+
+# The bank pairs and the merge are mapped as modules and flattened afterwards, so their
+# cells keep the instance path in their names and placement can fence them by name.
+# It also keeps each pair's own BIST control registers, which flat synthesis merges.
+setattr -mod -set keep_hierarchy 1 bank_pair* bank_merge*
 synth -flatten -run :fine
 splitnets
 synth -flatten -run fine:check
 map_cells
+setattr -mod -unset keep_hierarchy
+flatten
+
+# names of the flattened cells
+tee -q -o $build/flattened_cells.txt select -list {c:$flatten*}
+set stream [open $build/flattened_cells.txt]
+set count 0
+yosys cd tbd_integrator
+foreach line [split [read $stream] \n] {
+  if {![regexp {^[^/]+/\$flatten\\(.*?)\.\$} $line -> path]} {
+    continue
+  }
+  set old [string range $line [string first / $line]+1 end]
+  incr count
+  yosys rename $old "\\$path.cell_$count"
+}
+close $stream
+yosys cd ..
+
 splitnets
 opt_clean -purge
 check -assert -mapped
