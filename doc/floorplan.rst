@@ -5,8 +5,8 @@ The block is a rectangle with its long edge to the north, where it faces the mem
 subsystem. Two columns of eight banks stand against the west strip and the east edge,
 and the logic fills the spine between them. The flow builds it in ``flow/floorplan.tcl``,
 ``flow/scan.tcl`` and ``flow/pdn.tcl``, which find the banks, pins and flops by query.
-Every figure below comes from the floorplan stage of ``make place`` at LANES = 8 on the
-RTL of this revision (``build/flow/logs/2_floorplan.log``).
+The figures below come from the floorplan stage of run place-8 (LANES = 4, 80 um
+channels), except where a section names another run.
 
 Outline
 -------
@@ -20,12 +20,12 @@ on the site and track grid.
 ================================  ===============
 Quantity                          Value
 ================================  ===============
-Standard-cell area (synthesis)    0.605 mm²
+Standard-cell area (synthesis)    0.566 mm²
 Bank area (16 x 784.48 x 191.34)  2.402 mm²
-Core area                         5.663 mm²
-Core                              2,914.56 x 1,942.92 um
-Die                               2,934.72 x 1,965.60 um
-Utilization at the floorplan      53.1%
+Core area                         5.596 mm²
+Core                              2,897.28 x 1,931.58 um
+Die                               2,917.44 x 1,954.26 um
+Utilization at the floorplan      53.0%
 ================================  ===============
 
 The outline is computed, never set by hand. If the bank stack does not fit it, the
@@ -48,25 +48,36 @@ stand back to back with a 12 um gap. The stack is centred on the core height.
 Quantity                       Value
 =============================  =============
 West strip                     120 um
-Channel height                 61.92 um
-Gap between pairs              9.00 um
-Spine width                    1,225.28 um
-Stack height                   1,805.40 um
-Margin below, above the stack  68.04 um, 69.48 um
+Channel height                 80.82 um
+Gap between pairs              at least 12 um
+Spine width                    1,208.00 um
+Stack height                   1,886.72 um
 =============================  =============
 
-The channel was started at 60 um. The upper bank of a pair is rounded to the nearest row
-and the lower bank down to a row, so the channel comes out at 61.92 um, the first row
-multiple above 60. The same rounding takes the gap between pairs from the intended
-12 um down to 9.00 um, which the 6 um halos still close to cells. A channel holds the two banks' read registers, address and enable
-registers, write data, masks, the byte-wise maximum and the BIST comparators, roughly
-400 flops on 784 um, so 60 um leaves about half of its rows free at 53%. The stack with
-four such channels is 1,805 um against a core height of 1,943 um.
+The channel was first 60 um (61.92 um after rounding to rows, runs place-1 to place-5).
+Global routing then showed that each channel must carry along its length the 80
+reduced bytes, the 64 write-data bits and the addresses besides its own local wiring,
+so the channel was raised to 80 um (run route-1 gives the overflow before and after).
+The pair pitch is rounded up to whole rows, so back-to-back banks keep at least 12 um.
+The stack with four 80 um channels is 1,887 um against a core height of 1,932 um, so
+the outline still fits without being enlarged.
 
 Every bank is placed on the manufacturing grid, on the site grid in x and on a row edge
-in y, and is fixed. Its halo keeps cells 4 um from the pin edge and 6 um from the other
+in y, and is fixed. Its halo keeps cells 4 um from the pin edge and 8 um from the other
 edges, so the gap between back-to-back banks holds no cells. The floorplan checks that
 every bank lies inside the core, on those grids, and overlaps no other bank.
+
+Fences
+------
+
+Nothing below Metal5 can cross a bank column from north to south, so a cell of a pair
+placed anywhere but its own channel pulls its nets across the banks. Synthesis maps the
+bank pairs and the bank merge as modules and flattens them afterwards, so their cells keep
+their instance paths (``ring.pair[p].channel.*``, ``ring.merge.*``). Placement puts each
+pair's cells into an exclusive fence over its channel and the merge into an exclusive
+square at mid-height in the spine, sized for its cells at half density (155.7 um in
+place-8). A buffer that repair adds on a net driven inside a fence joins that fence. The
+fences take effect only through a ``dbGroup`` of each region.
 
 Routing over the banks
 ----------------------

@@ -56,6 +56,33 @@ Area is standard-cell area without the banks.
      - n/a
      - n/a
      - 767,207 (banks excluded)
+   * - place-8
+     - 4 lanes, fences, 80 um channels
+     - detailed placement, setup repair
+     - +0.025
+     - 0.0
+     - n/a
+     - 8,646 at place-6
+     - n/a
+     - 565,630 (synthesis)
+   * - cts-3
+     - as place-8
+     - clock tree, setup and hold repair
+     - +0.046
+     - 0.0
+     - +0.027 (fast)
+     - n/a
+     - n/a
+     - n/a
+   * - route-3
+     - as place-8
+     - global route, stopped
+     - n/a
+     - n/a
+     - n/a
+     - 40,902
+     - n/a
+     - n/a
 
 Records
 -------
@@ -66,3 +93,4 @@ Records
    synthesis-1
    place-1
    cts-1
+   route-1

@@ -1,0 +1,105 @@
+Global routing over the bank columns
+====================================
+
+route-1 and route-2
+-------------------
+
+Global routing of the first clock-tree database (cts-1, cts-2) did not
+converge. route-2 stopped after 20 congestion iterations::
+
+    [ERROR FLW-0070] global route overflows
+    Total overflow 73,363 (Metal2 19,589, Metal3 23,663, Metal4 21,885, Metal5 8,226)
+
+Nearly all of the overflow lay in gcells of zero vertical capacity over the
+banks, where Metal2 and Metal4 are blocked and Metal5 runs east to west.
+Nets ran north and south straight across a bank column: 441 of 1,943
+pair registers sat outside their own channel, the column merge sat in other
+channels and in the west strip, and single repair buffers drove cells in
+several channels. Layer adjustments alone did not cure it (43,479 with the
+stock adjustments, 22,022 with none, in three iterations).
+
+Placement changes
+-----------------
+
+Each change below was judged by a five-iteration global route of the placed
+database (before the clock tree, so the clock and ``scan_en`` nets are still
+unbuffered).
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement
+     - total overflow
+     - note
+   * - place-5: pairs in exclusive channel fences, 60 um channels
+     - 11,014
+     - 9,962 of it in zero-capacity gcells, mostly pair-to-merge nets
+   * - place-5 with a buffer at each channel mouth
+     - 28,149
+     - rejected: up to 150 buffers at one point per channel
+   * - place-6: 80 um channels
+     - 8,646
+     - the stack is 1,886.7 um in a 1,931.6 um core
+   * - place-7: merge in an exclusive square at mid-spine
+     - 13,136
+     - pair-to-merge crossings fell from 5,942 gcells to 167, repair buffers
+       in the gaps between banks rose
+   * - place-8: repair buffers join their driver's fence, 8 um halos
+     - not measured
+     - FastRoute stopped with GRT-0229; CUGR reported 1,740 wire overflow
+       against 2,336 on place-5
+
+The fences only took effect once each region held a ``dbGroup``; a region
+with instances added directly is not seen by global placement.
+
+cts-3 and route-3
+-----------------
+
+place-8 (WNS +0.025 ns at placement) was taken through the clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - fast
+   * - setup WNS after repair
+     - +0.046 ns
+     - +2.890 ns
+   * - hold WNS after repair
+     - +0.090 ns
+     - +0.027 ns
+   * - bank clock lead over the channel registers
+     - 1.128 ns
+     - 0.503 ns
+   * - largest core-tree skew
+     - 0.475 ns
+     - 0.230 ns
+
+Global routing of cts-3 still overflowed after 20 iterations (route-3)::
+
+    Metal2 12,983   Metal3 13,922   Metal4 11,008   Metal5 2,989   Total 40,902
+
+With the clock tree, the hold buffers and the buffered ``scan_en`` the
+demand rose from 31% to 44% of the derated resources. The overflow is again
+mostly in zero-capacity gcells: repair and hold buffer nets, pair-to-merge
+nets and clock leaf nets, whose buffers join no fence. Ten iterations on the
+same database with lighter Metal2 and Metal3 adjustments gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Metal2, Metal3 adjustment
+     - total overflow
+   * - 0.65, 0.5 (flow setting, 20 iterations)
+     - 40,902
+   * - 0.3, 0.3
+     - 11,257
+   * - 0.1, 0.1
+     - 8,582
+
+Detailed routing was not started, since the flow starts it only without
+overflow. Still to do: clock and hold buffers placed inside the fence of
+their loads, and the channel's horizontal demand (80 reduced bytes, 64 write
+data bits and the addresses along each channel) set against its tracks
+before the adjustments are lowered.
