@@ -152,8 +152,9 @@ Second review
      - clocks held low while ``scan_en`` changes and for 20 ns after, and
        a capture of exactly one launch and one capture pulse with a stated
        ``clk_reg`` alignment
-     - rule in the specification and the integration notes, simulation of
-       load, capture and unload on the scan netlist (not built yet)
+     - rule in the specification and the integration notes, and
+       ``scripts/scan_shift_sim.sh``, which loads, captures and unloads
+       on the stitched netlist
    * - S4
      - No port showed the phase of the divided shift clocks, so the chip
        could drive ``scan_in`` 10 ns off the group-0 edge.
@@ -167,4 +168,7 @@ Second review
      - serious
      - assertion synchronized as well as release in each domain, minimum
        lengths that include the added cycles
-     - reset-to-Q timed in func and capture, bench run reset_both
+     - bench run reset_both; the reset-to-Q paths into the other domain
+       are not timed by the sign-off command, and with clear arcs timed
+       the core reset reaches ``s_axil_rdata`` 1.64 ns late (cts-1), which
+       is open
