@@ -19,7 +19,7 @@ export FLOW_BUILD RTL_FILES LANES CHANNEL SDC_FILE
 STAMPS = $(FLOW_BUILD)/stamps
 LOGS = $(FLOW_BUILD)/logs
 
-.PHONY: synth floorplan scan pdn place cts route gds views final ci-place ci unit-tests bench signoff grid-drop FORCE
+.PHONY: synth floorplan scan pdn place cts route gds views final ci-place ci unit-tests bench signoff self-tests grid-drop FORCE
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -44,11 +44,11 @@ stamp_synth = flow/synth.tcl flow/abc.script $(RTL_FILES)
 stamp_floorplan = flow/setup.tcl flow/floorplan.tcl $(FLOW_BUILD)/synth.v $(FLOW_BUILD)/synth_area.txt
 stamp_scan = flow/setup.tcl flow/scan.tcl $(FLOW_BUILD)/2_floorplan.odb $(FLOW_BUILD)/synchronizers.txt
 stamp_pdn = flow/setup.tcl flow/pdn.tcl $(FLOW_BUILD)/3_scan.odb
-stamp_place = flow/setup.tcl flow/place.tcl flow/stitch.tcl $(FLOW_BUILD)/4_pdn.odb $(SDC_SOURCES)
-stamp_cts = flow/setup.tcl flow/cts.tcl $(cts_input) $(SDC_SOURCES)
-stamp_route = flow/setup.tcl flow/route.tcl $(FLOW_BUILD)/6_cts.odb $(SDC_SOURCES)
+stamp_place = flow/setup.tcl flow/channels.tcl flow/place.tcl flow/stitch.tcl $(FLOW_BUILD)/4_pdn.odb $(SDC_SOURCES)
+stamp_cts = flow/setup.tcl flow/channels.tcl flow/cts.tcl $(cts_input) $(SDC_SOURCES)
+stamp_route = flow/setup.tcl flow/channels.tcl flow/route.tcl $(FLOW_BUILD)/6_cts.odb $(SDC_SOURCES)
 stamp_gds = flow/gds.py $(FLOW_BUILD)/final.def
-stamp_views = flow/setup.tcl flow/views.tcl $(FLOW_BUILD)/final.odb $(wildcard constraints/*)
+stamp_views = flow/setup.tcl flow/views.tcl $(FLOW_BUILD)/final.odb $(wildcard constraints/*) /opt/signoff/sdc.tcl
 
 # the placed database already holds the stitched chains
 cts_input = $(FLOW_BUILD)/5_place.odb
@@ -94,12 +94,16 @@ $(FLOW_BUILD)/7_route.odb $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def &: $(S
 	$(OPENROAD) -log $(LOGS)/7_route.log flow/route.tcl
 
 $(FLOW_BUILD)/final.gds: $(STAMPS)/gds.sha256
-	$(PYTHON_EXE) flow/gds.py $(FLOW_BUILD)/final.def $@ > $(LOGS)/8_gds.log 2>&1
+	@mkdir -p $(LOGS)
+	$(PYTHON_EXE) flow/gds.py $(FLOW_BUILD)/final.def $@ > $(LOGS)/8_gds.log 2>&1 || { tail -5 $(LOGS)/8_gds.log; exit 1; }
 
 # layout views first, since the timing models read their parasitics
+# The abstract is written before extraction, so a failed session removes it, or the
+# next make would take the views as built.
 $(FLOW_BUILD)/views/tbd_integrator.lef: $(STAMPS)/views.sha256
+	@mkdir -p $(LOGS)
 	for view in layout slow typ fast func shift capture; do \
-	  VIEW=$$view $(OPENROAD) -log $(LOGS)/9_views_$$view.log flow/views.tcl || exit 1; \
+	  VIEW=$$view $(OPENROAD) -log $(LOGS)/9_views_$$view.log flow/views.tcl || { rm -f $@; exit 1; }; \
 	done
 
 # layout picture, cells coloured by unit
@@ -117,6 +121,9 @@ bench:
 ci:
 	NUM_THREADS=$(NUM_THREADS) bash scripts/ci.sh
 
+# the views stage writes one SPEF for each timing corner
+final_spef = SPEF_SLOW=$(FLOW_BUILD)/views/tbd_integrator_slow.spef SPEF_FAST=$(FLOW_BUILD)/views/tbd_integrator_fast.spef
+
 # full sign-off from a clean checkout: every stage to GDS, the command in both IR cases, and the own checks
 signoff: final
 	signoff run signoff/tbd_integrator.toml -j $(NUM_THREADS) --out build/signoff/tbd_integrator-func
@@ -124,5 +131,14 @@ signoff: final
 	  --only power,ir --out build/signoff/tbd_integrator-shift
 	bash scripts/scan_shift_sim.sh $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/scan_chains.txt
 	bash scripts/four_state_sim.sh $(FLOW_BUILD)/final.odb
-	DATABASE=$(FLOW_BUILD)/final.odb openroad -exit -no_init scripts/shift_edges.tcl
+	DATABASE=$(FLOW_BUILD)/final.odb $(final_spef) openroad -exit -no_init scripts/shift_edges.tcl
 	bash scripts/mbist_netlist_sim.sh $(FLOW_BUILD)/final.odb
+	DATABASE=$(FLOW_BUILD)/final.odb $(final_spef) openroad -exit -no_init scripts/clock_trees.tcl
+
+# each own check on a bad input, on the clock-tree database, which is not rebuilt here
+self_test_database ?= $(FLOW_BUILD)/6_cts.odb
+self-tests:
+	bash scripts/scan_shift_sim.sh --self-test $(self_test_database) $(FLOW_BUILD)/scan_chains.txt
+	bash scripts/four_state_sim.sh --self-test $(self_test_database)
+	DATABASE=$(self_test_database) SELF_TEST=1 openroad -exit -no_init scripts/shift_edges.tcl
+	DATABASE=$(self_test_database) SELF_TEST=1 openroad -exit -no_init scripts/clock_trees.tcl

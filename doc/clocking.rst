@@ -81,10 +81,19 @@ banks' hold is smaller too.
 Results
 -------
 
+Since cts-4 every tree enters a channel through a ``sg13g2_buf_16`` at the channel's
+mouth and reaches its other sinks through one in the spine, with a tree built below
+each, and each of these subtrees is padded to the latest one. The floorplan document
+gives the reason. cts-4 has 4.19 to 4.26 ns of core-tree insertion at the slow corner
+and 1.75 to 1.78 ns at the fast corner, the register tree 4.34 and 1.94 ns, and a bank
+lead of 1.211 and 0.486 ns (derated, placement parasitics). The table below is from
+the earlier tree without mouths.
+
 The figures below are from run cts-2 (``make cts`` on the stitched placement at
-LANES = 4). Insertion is the mean late arrival at a tree's leaves from the clock
-pin, and skew is the spread between its earliest and latest leaf, both without
-derates.
+LANES = 4), as ``flow/cts.tcl`` reports them. Insertion is the mean late arrival
+at a tree's leaves, and skew is the spread between its earliest and latest leaf.
+Both carry the 5% late derate of the constraints, and the register tree's
+figures also carry the 0.15 ns late source latency of ``clk_reg``.
 
 =======  ===============  ==========  ===============  ==========
 Tree     Insertion, slow  Skew, slow  Insertion, fast  Skew, fast
@@ -108,8 +117,9 @@ The padding took 6, 7, 5 and 6 buffers on the core trees and 18 on the
 register tree, whose 370 sinks lie close together in the west strip and the
 spine. The trees hold 1,711 buffers besides the pads. The pads are sized
 before the timing repair, whose hold buffers and legalization then move the
-arrivals by up to 0.1 ns, so the register tree ends 0.09 ns after the mean of
-the core trees at the slow corner.
+arrivals by up to 0.1 ns, so the register tree's figure ends 0.09 ns after
+the mean of the core trees at the slow corner. Without its source latency and
+the derate, the register tree ends about 0.04 ns before them.
 
 The core2 tree has the widest spread, 0.365 ns at the slow corner, and the
 channel registers, which belong to all four groups, spread over 0.409 ns. The
@@ -140,3 +150,53 @@ Hold WNS                   0.093 ns    0.030 ns
 
 Hold repair found 1,116 endpoints short and added 541 buffers, and setup
 repair worked on 47 endpoints. The figures come from placement parasitics.
+
+Tree check
+----------
+
+``scripts/clock_trees.tcl`` measures the trees on the final layout with the
+SPEF of each corner, or on an earlier database with parasitics estimated from
+placement. Each corner is timed in an openroad session of its own under the
+func constraints. The trees lie behind the root muxes, so capture and shift
+use the same buffers. The leaves of a tree are found by walking from its gate
+through every ``sg13g2_buf_*`` cell, whatever its name, so buffers added at
+the channel mouths or along the trunks are passed. Any other cell ends the
+walk, and a leaf that is not a clock pin fails the check. Insertion is taken
+from the clock port, as late arrival without derates and without the source
+latency of ``clk_reg``, so it is the delay of the gates, buffers and wires
+alone.
+
+The mean insertion of the register tree must lie within 150 ps of the mean
+over all sinks of the four core trees, at each corner. This is the alignment
+of the two clocks at the pins that :doc:`integration` allows, for which the
+paths between ``clk_reg`` and ``clk_core`` are timed. Held to the same bound,
+the trees can at most double that offset, and the group-3 registers of both
+trees stay well inside the margin of the 7 ns shift-edge rule. The check also
+gives the utilization of the core, which counts cells and banks and leaves out
+fill, decap, antenna and tap cells. It fails on a miss, on a tree with no
+clocked sink and on a corner session that does not finish, and writes
+``reports/clock_trees_NAME.txt`` under the build folder. Its self-test, run by
+``make self-tests``, pads the register tree by ten ``sg13g2_buf_2`` at its
+gate and then reads a missing database, and must fail on both.
+
+On the cts-3 database, with placement parasitics, the check gives:
+
+=======  =====  ===============  ==========  ===============  ==========
+Tree     Sinks  Insertion, slow  Skew, slow  Insertion, fast  Skew, fast
+=======  =====  ===============  ==========  ===============  ==========
+core0    1,606  3.637 ns         0.328 ns    1.559 ns         0.165 ns
+core1    1,598  3.575 ns         0.305 ns    1.530 ns         0.164 ns
+core2    1,582  3.591 ns         0.452 ns    1.540 ns         0.219 ns
+core3    1,220  3.624 ns         0.312 ns    1.551 ns         0.151 ns
+reg        370  3.599 ns         0.232 ns    1.536 ns         0.115 ns
+bank        32  2.607 ns         0.011 ns    1.106 ns         0.004 ns
+=======  =====  ===============  ==========  ===============  ==========
+
+==================================  =========  =========
+Quantity                            Slow       Fast
+==================================  =========  =========
+Mean of the core-tree sinks         3.606 ns   1.545 ns
+Register tree against that mean     -0.006 ns  -0.008 ns
+==================================  =========  =========
+
+The utilization of the core is 56.7%.

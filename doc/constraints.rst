@@ -73,6 +73,10 @@ The gates are found by instance name and cell (``*group?g?.gate.*`` and
 error unless each pattern matches exactly one gate. The flow must therefore
 keep these instance names and leave the gates as clock-gate cells.
 
+No maximum transition is set on clock paths
+(``set_max_transition -clock_path``), so clock slew is held to the Liberty
+limits and to the sign-off bound at the registers' clock pins.
+
 Modes
 -----
 

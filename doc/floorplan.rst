@@ -5,7 +5,7 @@ The block is a rectangle with its long edge to the north, where it faces the mem
 subsystem. Two columns of eight banks stand against the west strip and the east edge,
 and the logic fills the spine between them. The flow builds it in ``flow/floorplan.tcl``,
 ``flow/scan.tcl`` and ``flow/pdn.tcl``, which find the banks, pins and flops by query.
-The figures below come from the floorplan stage of run place-8 (LANES = 4, 80 um
+The figures below come from the floorplan stage of run place-9 (LANES = 4, 80 um
 channels), except where a section names another run.
 
 Outline
@@ -48,8 +48,8 @@ stand back to back with a 12 um gap. The stack is centred on the core height.
 Quantity                       Value
 =============================  =============
 West strip                     120 um
-Channel height                 80.82 um
-Gap between pairs              at least 12 um
+Channel height                 80.82 to 84.60 um
+Gap between pairs              9.00 to 16.56 um
 Spine width                    1,208.00 um
 Stack height                   1,886.72 um
 =============================  =============
@@ -61,6 +61,12 @@ so the channel was raised to 80 um (run route-1 gives the overflow before and af
 The pair pitch is rounded up to whole rows, so back-to-back banks keep at least 12 um.
 The stack with four 80 um channels is 1,887 um against a core height of 1,932 um, so
 the outline still fits without being enlarged.
+
+The global router gives a pin to the gcell (7.2 um, 15 Metal2 pitches) under its
+centre. Where the bank covered most of that gcell, the pin had no Metal2 capacity to
+leave by, so each bank is moved down by whole rows, at most three, until its pin edge
+lies in a gcell that is mostly channel. The channels are then 80.82 to 84.60 um high and
+the gaps between pairs 9.00 to 16.56 um (place-9).
 
 Every bank is placed on the manufacturing grid, on the site grid in x and on a row edge
 in y, and is fixed. Its halo keeps cells 4 um from the pin edge and 8 um from the other
@@ -79,6 +85,31 @@ square at mid-height in the spine, sized for its cells at half density (155.7 um
 place-8). A buffer that repair adds on a net driven inside a fence joins that fence. The
 fences take effect only through a ``dbGroup`` of each region.
 
+Placement also cuts the rows over each column back to the bank halos, between the pairs
+and between a column and the core edge, since a cell there reaches no channel without
+crossing a bank. Placement blockages would serve as well, but global placement counts
+them into every fence and then diverges. Before each legalization, a cell of a fence is
+moved into its fence, a free cell inside a channel (a clock or hold buffer) joins that
+channel's fence, and a free cell over a column is moved sideways out of it.
+
+Channel mouths
+--------------
+
+A net of three or more pins with pins both inside and outside a channel is split by
+buffers at the channel's mouth, just outside the column at the end towards the rest of
+the net: an entry buffer for each channel that the net enters and an exit buffer for the
+driver's channel. Every net is then either a two-pin net, or lies in one channel and its
+mouth, or lies outside the columns, so a global-route tree never needs a vertical wire
+over a bank. The pass runs after every repair, in placement, after the clock tree and at
+global route (``flow/channels.tcl``). place-9 has 1,103 mouth buffers, and placed setup
+is +0.055 ns against +0.025 ns in place-8.
+
+The clock trees follow the same rule. Each group gate feeds one buffer at the mouth of
+each of its two channels and one in the spine for its other sinks, and the bank gate
+feeds eight mouths through a trunk buffer per column. The tree builder then makes a tree
+under each of those buffers, and each subtree is padded to the latest one (see the clock
+tree document).
+
 Routing over the banks
 ----------------------
 
@@ -87,6 +118,13 @@ at the pins. Metal4 is covered at 91% by obstructions and supply pins, with shor
 between the supply pins, so the floorplan adds a Metal4 routing blockage over each bank.
 Signals cross the banks east to west on Metal5 between the supply straps, and north to
 south in the channels and the spine.
+
+The global router blocks the top routing layer over a macro that covers the layer below
+it. With Metal5 as the top layer, it took Metal5 over the banks as blocked as well, and
+the Metal5 resources fell from 1,170,964 to 805,987 gcell tracks. The flow therefore
+names TopMetal1 as the router's top layer with an adjustment of 1.0, so that it carries
+no wire, and limits detailed routing to Metal2 through Metal5. On cts-3 this alone took
+the overflow after five iterations from 40,902 (route-3, twenty iterations) to 8,479.
 
 Pins
 ----

@@ -704,11 +704,22 @@ current.
 Outline at RTL freeze
 ---------------------
 
-The outline figures above rest on the planned 0.60 mm² of cells and are not
-yet fixed. At RTL freeze the measured synthesized cell area is entered here,
-the outline is recomputed from it with the formula above, and the result
-becomes a goal of the sign-off limits. Until then, cell counts and areas are
-given in the run records.
+The RTL is frozen. Later changes to it need a reason from a report, a review
+or a failing test. The outline is recomputed from the measured synthesized
+cell area with the formula above.
+
+=================================  ==========================
+Quantity                           Value
+=================================  ==========================
+Synthesized cell area (LANES = 4)  0.566 mm² (35,411 cells)
+Bank area                          2.402 mm²
+Starting utilization               53%
+Core                               2,897.28 x 1,931.58 um, 5.596 mm²
+Die                                2,917.44 x 1,954.26 um, 5.701 mm²
+=================================  ==========================
+
+The cell count is 14% above the planned 31,000, but the cell area is below
+the planned 0.60 mm², so the core is 1.2% smaller than the planned 5.664 mm².
 
 Targets
 -------

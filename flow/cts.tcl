@@ -1,4 +1,5 @@
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/channels.tcl
 
 load_block $build/5_place.odb
 
@@ -16,6 +17,10 @@ read_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_design
+channel_layout $block
+join_driver_fences $block
+isolate_channels $block
+settle_cells $block
 detailed_placement
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
@@ -111,15 +116,86 @@ dict for {tree driver} $gates {
   utl::info FLW 62 [format "%s gate at %.1f %.1f um, %d sinks" $tree [expr {$x / double($dbu)}] \
     [expr {$y / double($dbu)}] [llength $xs]]
 }
+settle_cells $block
+detailed_placement
+
+# channel mouths
+# Each tree enters a channel through one buffer at the channel's mouth, and the builder
+# makes the tree below it, so no clock wire crosses a bank. Cells outside the channels
+# hang on a spine buffer at the gate. A column with more than two mouths of one tree gets
+# a trunk buffer between them, since one gate cannot drive wires to the whole column.
+# These are sg13g2_buf_16, which the builder does not use itself, because it skips a
+# net that one of its own buffers drives.
+set subtrees {}
+dict for {tree driver} $gates {
+  set gate_inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  set gate_net [[$gate_inst findITerm GCLK] getNet]
+  set by_channel {}
+  foreach iterm [$gate_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      dict lappend by_channel [iterm_channel $iterm] $iterm
+    }
+  }
+  set pairs [lsort -integer [lsearch -all -inline -not -exact [dict keys $by_channel] -1]]
+  if {[llength $pairs] == 0} {
+    dict set subtrees $tree [list $driver]
+    continue
+  }
+
+  lassign [$gate_inst getLocation] gate_x gate_y
+  set roots {}
+  set mouths {}
+  foreach pair $pairs {
+    lassign [dict get $channel_boxes $pair] x0 y0 x1 y1
+    lassign [channel_mouth $pair $gate_x [expr {($y0 + $y1) / 2}]] x y
+    set name clock_mouth_${tree}_$pair
+    set mouth [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [lmap iterm [dict get $by_channel $pair] {sta_pin $iterm}] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $name -net_name $name]
+    dict set mouths $pair $mouth
+    lappend roots [get_pins -of_objects $mouth -filter "direction == output"]
+  }
+
+  foreach column {0 1} {
+    set column_pairs [lsearch -all -inline -regexp $pairs [expr {$column == 0 ? {[0246]} : {[1357]}}]]
+    if {[llength $column_pairs] <= 2} {
+      continue
+    }
+    set ys {}
+    set inputs {}
+    foreach pair $column_pairs {
+      set mouth [dict get $mouths $pair]
+      lassign [[sta::sta_to_db_inst $mouth] getLocation] x y
+      lappend ys $y
+      lappend inputs [get_pins -of_objects $mouth -filter "direction == input"]
+    }
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set name clock_trunk_${tree}_$column
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $inputs \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $name -net_name $name
+  }
+
+  if {[dict exists $by_channel -1]} {
+    set name clock_spine_$tree
+    set spine [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [lmap iterm [dict get $by_channel -1] {sta_pin $iterm}] \
+      -location [list [expr {$gate_x / double($dbu)}] [expr {$gate_y / double($dbu)}]] -buffer_name $name -net_name $name]
+    lappend roots [get_pins -of_objects $spine -filter "direction == output"]
+  }
+  dict set subtrees $tree $roots
+  utl::info FLW 67 "$tree enters [llength $pairs] channels"
+}
+settle_cells $block
 detailed_placement
 
 # clock trees
 # Liberty limits every net to a fanout of 8, clock nets too, so leaf clusters hold at
 # most 8 sinks. The nets are named, because the builder would otherwise balance the
-# bank branch against the register trees and take away its lead.
+# bank branch against the register trees and take away its lead, and would buffer the
+# mouths' feeds again across the banks.
 set tree_nets {clk_core_root}
-dict for {tree driver} $gates {
-  lappend tree_nets [[sta::sta_to_db_net [get_nets -of_objects $driver]] getName]
+dict for {tree roots} $subtrees {
+  foreach root $roots {
+    lappend tree_nets [[sta::sta_to_db_net [get_nets -of_objects $root]] getName]
+  }
 }
 clock_tree_synthesis \
   -clk_nets [join $tree_nets " "] \
@@ -132,6 +208,8 @@ clock_tree_synthesis \
   -apply_ndr none \
   -dont_use_dummy_load \
   -repair_clock_nets
+repair_clock_nets
+settle_cells $block
 detailed_placement
 
 set_propagated_clock [all_clocks]
@@ -167,10 +245,10 @@ foreach pin $bank_inputs {
 set bank_registers [lsort -unique $bank_registers]
 utl::info FLW 63 "[llength $bank_registers] registers drive bank inputs"
 
-# root padding
-# Buffers are added one at a time between a gate and its tree until the mean
-# slow-corner arrival of the leaves is within 40 ps of the target.
-proc pad_tree {tree driver leaves target} {
+# subtree padding
+# Buffers are added one at a time at the root of a subtree until the mean slow-corner
+# arrival of its leaves is within 40 ps of the target.
+proc pad_tree {label driver leaves target} {
   set step 0
   lassign [clock_arrival $leaves slow] mean
   while {$mean < $target - 0.04} {
@@ -179,7 +257,7 @@ proc pad_tree {tree driver leaves target} {
     set x [expr {[lindex $location 0] / 1000.0}]
     set y [expr {[lindex $location 1] / 1000.0}]
     insert_buffer -net $net -buffer_cell sg13g2_buf_2 -location [list $x $y] \
-      -buffer_name clock_pad_${tree}_$step -net_name clock_pad_${tree}_$step
+      -buffer_name clock_pad_${label}_$step -net_name clock_pad_${label}_$step
     estimate_parasitics -placement
     lassign [clock_arrival $leaves slow] mean
     incr step
@@ -195,27 +273,52 @@ proc tree_mean {tree} {
   return [lindex [clock_arrival [dict get $sinks $tree] slow] 0]
 }
 
-# core trees to the latest group
-set core_target 0
-foreach tree {core0 core1 core2 core3} {
-  set core_target [expr {max($core_target, [tree_mean $tree])}]
+set subtree_list {}
+dict for {tree roots} $subtrees {
+  set index 0
+  foreach root $roots {
+    lappend subtree_list [list $tree ${tree}_$index $root [tree_sinks $root]]
+    incr index
+  }
 }
+
+proc pad_subtrees {trees target} {
+  global subtree_list
+  foreach entry $subtree_list {
+    lassign $entry tree label root leaves
+    if {$tree in $trees} {
+      set added [pad_tree $label $root $leaves $target]
+      utl::info FLW 65 [format "%s padded by %d buffers to %.3f ns" $label $added \
+        [lindex [clock_arrival $leaves slow] 0]]
+    }
+  }
+}
+
+proc latest_subtree {trees} {
+  global subtree_list
+  set latest 0
+  foreach entry $subtree_list {
+    lassign $entry tree label root leaves
+    if {$tree in $trees} {
+      set latest [expr {max($latest, [lindex [clock_arrival $leaves slow] 0])}]
+    }
+  }
+  return $latest
+}
+
+# bank subtrees to the latest
+pad_subtrees bank [latest_subtree bank]
 
 # bank lead
 # The banks' input hold at the slow corner is up to 1.05 ns, so the bank clock must
 # lead the registers at its inputs by about 1 ns. The bank tree is the shorter one,
-# so the core trees are delayed to give the lead.
+# so the core and register trees are delayed to give the lead.
 set bank_lead 1.0
-set bank_mean [lindex [clock_arrival [dict get $sinks bank] slow] 0]
-set core_target [expr {max($core_target, $bank_mean + $bank_lead)}]
-foreach tree {core0 core1 core2 core3} {
-  set added [pad_tree $tree [dict get $gates $tree] [dict get $sinks $tree] $core_target]
-  utl::info FLW 65 [format "%s padded by %d buffers to %.3f ns" $tree $added [tree_mean $tree]]
-}
-
-# register tree to the core trees
-set added [pad_tree reg [dict get $gates reg] [dict get $sinks reg] $core_target]
-utl::info FLW 66 [format "reg padded by %d buffers to %.3f ns" $added [tree_mean reg]]
+set core_trees {core0 core1 core2 core3 reg}
+set core_target [expr {max([latest_subtree $core_trees], [tree_mean bank] + $bank_lead)}]
+pad_subtrees $core_trees $core_target
+utl::info FLW 66 [format "core and register trees padded to %.3f ns" $core_target]
+settle_cells $block
 detailed_placement
 
 # tree report
@@ -250,6 +353,7 @@ repair_timing -setup -skip_pin_swap -repair_tns 100 -verbose
 unset_dont_use sg13g2_dlygate4sd3_1
 repair_timing -hold -hold_margin 0.03 -verbose
 set_dont_use sg13g2_dlygate4sd3_1
+settle_cells $block
 detailed_placement
 optimize_mirroring
 check_placement -verbose

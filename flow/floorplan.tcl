@@ -71,6 +71,24 @@ proc snap_down {value origin pitch} {
   return [expr {$origin + floor(($value - $origin) / $pitch) * $pitch}]
 }
 
+# The global router gives a pin to the gcell under its centre, and a gcell that lies mostly
+# over a bank has no Metal2 capacity left to bring the pin out. Each bank is moved down by
+# whole rows until its pin edge lies in the lower part of a gcell (MX) or the upper part of
+# one (R0), so the pin's gcell is mostly channel. The gcell is 15 Metal2 pitches, 7.2 um.
+set gcell 7.2
+proc pin_edge_fit {y edge} {
+  global gcell row_height
+  for {set step 0} {$step < 4} {incr step} {
+    set residue [expr {fmod($y + $edge, $gcell)}]
+    if {($edge == 0 && $residue >= 4.0 && $residue <= 7.07) ||
+        ($edge > 0 && $residue >= 0.14 && $residue <= 3.2)} {
+      return $y
+    }
+    set y [expr {$y - $row_height}]
+  }
+  utl::error FLW 12 "no row puts the pin edge of a bank at $y into a channel gcell"
+}
+
 set east_x [expr {$core_x0 + floor(($core_width - $bank_width) / $site_width) * $site_width}]
 set column_x [list [snap [expr {$core_x0 + $west_strip}] $core_x0 $site_width] $east_x]
 
@@ -90,12 +108,13 @@ foreach inst $banks {
 
   set column [expr {$pair % 2}]
   set pair_top [expr {$stack_top - ($pair / 2) * $pair_pitch}]
-  set upper_y [snap_down [expr {$pair_top - $bank_height}] $core_y0 $row_height]
+  set upper_y [pin_edge_fit [snap_down [expr {$pair_top - $bank_height}] $core_y0 $row_height] 0]
   if {$side == 0} {
     set y $upper_y
     set orientation R0
   } else {
     set y [snap_down [expr {$upper_y - $channel - $bank_height}] $core_y0 $row_height]
+    set y [pin_edge_fit $y $bank_height]
     set orientation MX
   }
   set x [lindex $column_x $column]

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/channels.tcl
 load_block $build/4_pdn.odb
 
 set block [ord::get_db_block]
@@ -27,42 +28,6 @@ set setup_messages [utl::redirectStringEnd]
 puts -nonewline $setup_messages
 if {[string match *Warning* $setup_messages]} {
   utl::error FLW 41 "check_setup is not clean"
-}
-
-# A buffer that repair adds on a net driven inside a fence joins that fence, so legalization
-# keeps it in the channel instead of a gap between banks.
-proc join_driver_fences {block} {
-  set joined 0
-  set changed 1
-  while {$changed} {
-    set changed 0
-    foreach inst [$block getInsts] {
-      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
-        continue
-      }
-      set input ""
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-          set input [$iterm getNet]
-          break
-        }
-      }
-      if {$input eq "" || [llength [$inst getITerms]] > 4} {
-        continue
-      }
-      foreach iterm [$input getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set group [[$iterm getInst] getGroup]
-          if {$group ne "NULL"} {
-            $group addInst $inst
-            incr joined
-            set changed 1
-          }
-        }
-      }
-    }
-  }
-  utl::info FLW 47 "$joined repair buffers joined the fence of their driver"
 }
 
 # fences
@@ -134,6 +99,9 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 44 "$fenced cells fenced into the channels and the spine"
 
+channel_layout $block
+cut_column_gaps $block
+
 # global placement
 buffer_ports -inputs -outputs
 global_placement -density 0.65 -pad_left 1 -pad_right 1
@@ -149,13 +117,17 @@ if {[info exists ::env(PLACE_GLOBAL_ONLY)] && $::env(PLACE_GLOBAL_ONLY)} {
 estimate_parasitics -placement
 repair_design
 join_driver_fences $block
+isolate_channels $block
 set_placement_padding -global -left 0 -right 0
+settle_cells $block
 detailed_placement
 
 # setup repair with ideal clocks, hold waits for the tree
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap -verbose
 join_driver_fences $block
+isolate_channels $block
+settle_cells $block
 detailed_placement
 optimize_mirroring
 check_placement -verbose

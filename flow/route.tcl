@@ -1,7 +1,9 @@
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/channels.tcl
 load_block $build/6_cts.odb
 
 set block [ord::get_db_block]
+channel_layout $block
 set reports $build/reports
 file mkdir $reports
 
@@ -44,6 +46,8 @@ estimate_parasitics -global_routing
 write_timing_summary $reports/groute_before_repair.txt
 repair_design
 global_route -start_incremental
+isolate_channels $block
+settle_cells $block
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 
@@ -53,6 +57,8 @@ unset_dont_use sg13g2_dlygate4sd3_1
 repair_timing -hold -hold_margin 0.03 -verbose
 set_dont_use sg13g2_dlygate4sd3_1
 global_route -start_incremental
+isolate_channels $block
+settle_cells $block
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 
@@ -92,7 +98,8 @@ check_placement
 
 # detailed route
 set drc_report $reports/route_drc.rpt
-detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
+detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1 \
+    -bottom_routing_layer Metal2 -top_routing_layer Metal5
 
 # antenna check
 # A diode added after routing needs a second pass of the router.
@@ -100,7 +107,8 @@ if {[check_antennas -report_file $reports/route_antennas.txt] > 0} {
   remove_fillers
   repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
   filler_placement $fillers
-  detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
+  detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1 \
+    -bottom_routing_layer Metal2 -top_routing_layer Metal5
   check_antennas -report_file $reports/route_antennas.txt
 }
 if {![design_is_routed]} {

@@ -44,12 +44,16 @@ proc stage_settings {} {
   set_wire_rc -clock -layers {Metal4 Metal5}
 
   # routing layers
-  set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+  # Signals stay on Metal2 to Metal5. The global router takes Metal5 over a bank to be
+  # blocked when it is the top layer and the bank covers Metal4, so TopMetal1 is given to
+  # the router with no capacity, and Metal5 over the banks stays open for east-west wires.
+  set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 
   # Metal2 carries every macro pin and most cell pins, so it is derated hardest.
   set_global_routing_layer_adjustment Metal2 0.65
   set_global_routing_layer_adjustment Metal3 0.5
   set_global_routing_layer_adjustment Metal4-Metal5 0.15
+  set_global_routing_layer_adjustment TopMetal1 1.0
 }
 
 # tracks

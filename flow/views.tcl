@@ -12,6 +12,26 @@ set corner_files {
   fast {sg13g2_stdcell_fast_1p32V_m40C.lib RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib}
 }
 
+proc write_scaled_spef {source target scale} {
+  set input [open $source]
+  set output [open $target w]
+  set found 0
+  while {[gets $input line] >= 0} {
+    if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
+      puts $output "*C_UNIT [expr {$value * $scale}] $unit"
+      set found 1
+      break
+    }
+    puts $output $line
+  }
+  fcopy $input $output
+  close $input
+  close $output
+  if {!$found} {
+    utl::error FLW 83 "$source has no capacitance unit to scale"
+  }
+}
+
 # one group of views a session
 switch $view {
   layout {
@@ -28,14 +48,24 @@ switch $view {
     write_verilog -remove_cells $fill_cells $views/$design.v
     write_abstract_lef -bloat_occupied_layers $views/$design.lef
 
-    # The rules hold one process corner, so every corner's SPEF is the same extraction.
-    define_process_corner -ext_model_index 0 nominal
-    extract_parasitics -ext_model_file /opt/orfs/flow/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-    write_spef $views/$design.spef
-    foreach corner [dict keys $corner_files] {
-      file copy -force $views/$design.spef $views/${design}_$corner.spef
+    # parasitics per corner
+    # The kit's rules are nominal only. The slow and fast files scale the capacitance
+    # by the spread of the kit's other rule sets, as sign-off does, so that the timing
+    # models see the same wires as the sign-off corners.
+    if {![design_is_routed]} {
+      utl::error FLW 81 "final.odb is not routed, so extraction would give no wire parasitics"
     }
-    file delete $views/$design.spef
+    define_process_corner -ext_model_index 0 nominal
+    extract_parasitics -ext_model_file [file dirname $kit]/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+    set nominal $views/${design}_nominal.spef
+    write_spef $nominal
+    if {![file exists $nominal]} {
+      utl::error FLW 82 "extraction wrote no parasitics"
+    }
+    foreach {corner scale} {slow 1.12 typ 1.0 fast 0.88} {
+      write_scaled_spef $nominal $views/${design}_$corner.spef $scale
+    }
+    file delete $nominal
   }
 
   slow - typ - fast {

@@ -84,6 +84,25 @@ Area is standard-cell area without the banks.
      - n/a
      - n/a
 
+   * - place-9
+     - as place-8, channel mouths
+     - detailed placement, setup repair
+     - +0.055
+     - 0.0
+     - n/a
+     - 824 (5 iterations)
+     - n/a
+     - 565,630 (synthesis)
+   * - cts-4
+     - as place-9
+     - clock tree, setup and hold repair
+     - +0.050
+     - 0.0
+     - +0.026 (fast)
+     - n/a
+     - n/a
+     - n/a
+
 Records
 -------
 

@@ -103,3 +103,60 @@ overflow. Still to do: clock and hold buffers placed inside the fence of
 their loads, and the channel's horizontal demand (80 reduced bytes, 64 write
 data bits and the addresses along each channel) set against its tracks
 before the adjustments are lowered.
+
+Metal5 over the banks, channel mouths (place-9, cts-4, route-4)
+---------------------------------------------------------------
+
+The congestion report of route-3 was sorted by gcell position. Of the
+overflow, 12,767 lay on horizontal edges over the bank interiors with zero
+capacity, although the banks leave Metal5 free between the supply straps.
+The router's resource table showed why: Metal5 had 805,987 gcell tracks, the
+figure for a Metal5 blocked over every bank. The router blocks the top
+routing layer over a macro that covers the layer below it. With TopMetal1
+named as the top routing layer at an adjustment of 1.0, Metal5 rose to
+1,170,964 tracks, and five iterations on cts-3 left 8,479 (Metal4 6,127),
+nearly all of it vertical over the banks on repair, hold and clock nets.
+
+Sorting the nets of cts-3 by the regions of their pins gave 678 repair-buffer
+nets and 243 clock nets with pins in two or more channels, and about 100
+cells in each gap between pairs, where the halos had not kept the legalizer
+out. place-9 therefore cuts the rows over the columns, splits every net of
+three or more pins at the channel mouths after each repair (1,103 buffers),
+builds each clock tree below one buffer per channel mouth, and moves the
+MX banks down by up to three rows so that every bank pin lies in a gcell
+that is mostly channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - place-8, cts-3
+     - place-9, cts-4
+   * - placed setup WNS (ideal clocks)
+     - +0.025 ns
+     - +0.055 ns
+   * - overflow, five iterations on the placed database
+     - 8,646 (place-6)
+     - 824 (Metal4 661, unbuffered clock nets)
+   * - setup WNS after the tree, slow
+     - +0.046 ns
+     - +0.050 ns
+   * - hold WNS after the tree, fast
+     - +0.027 ns
+     - +0.026 ns
+   * - core-tree insertion, slow
+     - 3.58 to 3.66 ns
+     - 4.19 to 4.26 ns
+   * - bank lead, slow and fast
+     - 1.128 and 0.503 ns
+     - 1.211 and 0.486 ns
+   * - design area (with the banks)
+     - 3,159,530 um2
+     - 3,178,815 um2, 57%
+
+The first cts-4 attempt gave no tree below the mouths: the tree builder
+skips a net that one of its own buffer types drives (CTS-0105), so the
+mouth, trunk and spine buffers are now ``sg13g2_buf_16``, which the builder
+does not use. The mouth subtrees came out 0.3 to 0.8 ns ahead of the spine
+subtrees and were padded with 5 to 8 buffers each, so the insertion delay
+rose by about 0.6 ns.

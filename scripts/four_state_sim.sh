@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# usage: scripts/four_state_sim.sh [--self-test] [NETLIST.v|DATABASE.odb]
+# usage: [CHECKS_DIR=build/checks] scripts/four_state_sim.sh [--self-test] [NETLIST.v|DATABASE.odb]
 set -u -o pipefail
 
 cd "$(dirname "$0")/.."
@@ -10,7 +10,7 @@ if [ "${1:-}" = "--self-test" ]; then
   shift
 fi
 source_file=${1:-}
-work=build/checks/four_state
+work=${CHECKS_DIR:-build/checks}/four_state
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 liberty=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 sram=$kit/sg13g2_sram/verilog

@@ -1,11 +1,11 @@
 #!/usr/bin/env bash
-# usage: scripts/mbist_netlist_sim.sh [NETLIST.v|DATABASE.odb]
+# usage: [CHECKS_DIR=build/checks] scripts/mbist_netlist_sim.sh [NETLIST.v|DATABASE.odb]
 set -u -o pipefail
 
 cd "$(dirname "$0")/.."
 
 source_file=${1:-build/flow/synth.v}
-work=build/checks/bist
+work=${CHECKS_DIR:-build/checks}/bist
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 liberty=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 sram=$kit/sg13g2_sram/verilog

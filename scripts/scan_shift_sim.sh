@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# usage: scripts/scan_shift_sim.sh [--self-test] NETLIST.v|DATABASE.odb [CHAIN_LISTING]
+# usage: [CHECKS_DIR=build/checks] scripts/scan_shift_sim.sh [--self-test] NETLIST.v|DATABASE.odb [CHAIN_LISTING]
 set -u -o pipefail
 
 cd "$(dirname "$0")/.."
@@ -11,7 +11,7 @@ if [ "${1:-}" = "--self-test" ]; then
 fi
 source_file=${1:?netlist or database}
 listing=${2:-build/flow/scan_chains.txt}
-work=build/checks/scan
+work=${CHECKS_DIR:-build/checks}/scan
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 liberty=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 sram=$kit/sg13g2_sram/verilog

@@ -13,9 +13,10 @@ shift current.
 
 ![placed design, banks grey, bank-pair channels orange](runs/place.png)
 
-Placed design (run place-8): two columns of eight banks, each pair's logic
-fenced into its 80 um channel (orange), the bank merge in a square at
-mid-spine (red), the other units in the spine, pins north and west.
+Placed design (run place-9): two columns of eight banks, each pair's logic
+fenced into its channel (orange) with buffers at the channel mouths, the
+bank merge in a square at mid-spine (red), the other units in the spine,
+pins north and west.
 
 ## Targets and measured results
 
@@ -24,20 +25,30 @@ mid-spine (red), the other units in the spine, pins north and west.
 | lanes | 4 to 8 | 4 | bench workload |
 | spoke cycles over 4096/lanes | at most 32 | 23 (1,047 cycles a spoke) | bench workload |
 | video beat to score beat | at most 11 cycles | 11 | bench workload |
-| cells | about 31,000 | 35,411 after synthesis (banks excluded) | place-8 |
-| core outline | (cell area + 2.40 mm2) / 0.53 at 1.5:1 | 2,897.3 x 1,931.6 um | place-8 |
-| setup at the slow corner, placed | WNS no worse than -0.43 ns | +0.025 ns (ideal clocks) | place-8 |
-| setup and hold after the clock tree | no negative slack | setup +0.046 ns slow, hold +0.027 ns fast (placement parasitics) | cts-3 |
+| cells | about 31,000 | 35,411 after synthesis (banks excluded) | place-9 |
+| core outline | (cell area + 2.40 mm2) / 0.53 at 1.5:1 | 2,897.3 x 1,931.6 um (die 2,917.4 x 1,954.3 um) | place-9 |
+| setup at the slow corner, placed | WNS no worse than -0.43 ns | +0.055 ns (ideal clocks) | place-9 |
+| setup and hold after the clock tree | no negative slack | setup +0.050 ns slow, hold +0.026 ns fast (placement parasitics) | cts-4 |
+| clk_reg tree against clk_core trees | within 0.15 ns | 4.339 against 4.188 to 4.258 ns slow (placement parasitics, derated) | cts-4 |
 | scan groups | largest at most 1.04 x smallest, none over 27% | 1.015, 25.2% | place-8 |
-| scan chains | 16, lengths within 5% | 16, 395 to 402 flops (1.8%) | place-8 |
+| scan chains | 16, lengths within 5% | 16, 395 to 402 flops (1.8%) | place-9 |
 | shift edges of different groups | at least 7 ns apart | 9.30 ns slow, 9.69 ns fast | cts-1 |
-| routing | no overflow, no DRC | global route overflows (40,902) | route-3 |
+| routing | no overflow, no DRC | global route of cts-4 not finished at this commit; 824 overflow in five iterations on place-9 | route-4 |
 | setup and hold, all modes, both corners, routed | no negative slack | not reached | |
 | static IR drop, func and shift at 1.25 x power | 2% per rail | not reached | |
 
-The figures come from commit 9ecd5d1 (place-8, cts-3, route-3) and the
-earlier runs named in [runs/](runs/index.rst); bench figures are from the
-RTL at the same commit.
+The flow figures come from the flow scripts of this commit (place-9,
+cts-4) and, where named, from commit 9ecd5d1 (place-8, cts-1); the runs are
+recorded in [runs/](runs/index.rst). Bench figures are from the RTL at the
+same commits, which has not changed since.
+
+## RTL freeze
+
+The RTL is frozen at this commit. Later RTL changes need a reason from a
+report, a review or a failing test. The outline at freeze, from the
+synthesized cell area of 0.566 mm² and the 2.402 mm² of banks at 53%
+utilization, is a core of 2,897.28 x 1,931.58 um (5.596 mm²) in a die of
+2,917.44 x 1,954.26 um (5.701 mm²).
 
 ## Status
 
@@ -48,9 +59,14 @@ mutants caught), constraints per mode, the flow through placement with scan
 replacement and chain stitching, and the clock tree with setup and hold met
 on placement parasitics.
 
-Open: global routing still overflows over the bank columns (route-3), so
-detailed routing, GDS, the hand-off views and the full sign-off run
-(`make signoff`) have not run. The cell count is 14% over the planned
+Open: routing. Global routing over the bank columns was brought from
+40,902 overflow (route-3) to 824 in five iterations on the placed database
+by opening Metal5 over the banks to the router and splitting every net and
+clock tree at the channel mouths (place-9, cts-4), but no routed database
+exists at this commit, so detailed routing, GDS, the hand-off views, the
+project's checks on the final netlist and the full sign-off run
+(`make signoff`) have not run on it. The GDS and view stages and the
+final-netlist checks were run on the cts-3 database as a dry run. The cell count is 14% over the planned
 31,000. Reset-to-Q paths from the core reset into the register domain are
 1.64 ns late when clear arcs are timed (cts-1). The design is not signed
 off; open items stand in `signoff/pending`.
@@ -69,5 +85,8 @@ and the IHP SG13G2 PDK under `$PDK_ROOT`.
 | `make bench` | the eleven testbench runs in Verilator |
 | `make unit-tests` | unit tests of the ring buffer, lanes, peak detection and BIST |
 | `make place` | synthesis, floorplan, scan replacement, grid and placement |
+| `make final` | placement, clock tree, routing, GDS and the hand-off views |
+| `make signoff` | `make final`, then `signoff run` in both IR cases and the checks on the final netlist (scan shift, four-state reset, shift edges, BIST, clock trees) |
+| `make self-tests` | the final-netlist checks on bad inputs, on the clock-tree database |
 
 Documents are in [doc/](doc/index.rst), written in reStructuredText.
