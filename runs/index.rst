@@ -102,6 +102,15 @@ Area is standard-cell area without the banks.
      - n/a
      - n/a
      - n/a
+   * - route-4
+     - as place-9
+     - global route, stopped
+     - n/a
+     - n/a
+     - n/a
+     - 503
+     - n/a
+     - n/a
 
 Records
 -------

@@ -160,3 +160,15 @@ mouth, trunk and spine buffers are now ``sg13g2_buf_16``, which the builder
 does not use. The mouth subtrees came out 0.3 to 0.8 ns ahead of the spine
 subtrees and were padded with 5 to 8 buffers each, so the insertion delay
 rose by about 0.6 ns.
+
+Global routing of cts-4 (route-4) ended after 20 iterations with 503 overflow,
+against 40,902 in route-3, and stopped as designed before repair and
+detailed routing::
+
+    Metal2 4   Metal3 55   Metal4 286   Metal5 158   Total 503   (34.9% of the derated resources)
+
+Of it, 127 lies on vertical edges of zero capacity over the bank interiors,
+90 at the bank pin edges and 51 in the halos; the rest is spread over
+channels (87) and the spine (42) with at most 4 a gcell. Still to do: find
+the nets that still cross a bank vertically (two-pin nets, which the mouth
+pass leaves alone) and the pin-edge gcells, then route in detail.

@@ -247,12 +247,22 @@ def check(data, synth_area, flow_settings):
 
 
 def flow_settings():
+    # The global router may name a higher layer, at an adjustment of 1.0 so that it
+    # carries no wire; the detailed router must stop at the top signal layer.
     found = {}
     text = open(os.path.join(ROOT, "flow", "setup.tcl")).read()
     match = re.search(r"set_routing_layers\s+-signal\s+(\S+)-(\S+)", text)
     found["signal routing layers"] = match.group(2) if match else None
     if match and match.group(2) != TOP_SIGNAL_LAYER:
-        found["signal top layer %s" % match.group(2)] = None
+        adjustment = re.search(r"set_global_routing_layer_adjustment\s+%s\s+(\S+)" % re.escape(match.group(2)), text)
+        if not adjustment or float(adjustment.group(1)) != 1.0:
+            found["global routing layer %s above %s with capacity" % (match.group(2), TOP_SIGNAL_LAYER)] = None
+    route = open(os.path.join(ROOT, "flow", "route.tcl")).read()
+    tops = re.findall(r"-top_routing_layer\s+(\S+)", route)
+    found["detailed routing top layer"] = tops[0] if tops else None
+    for top in tops:
+        if top != TOP_SIGNAL_LAYER:
+            found["detailed routing top layer %s" % top] = None
     return found
 
 

@@ -33,12 +33,12 @@ pins north and west.
 | scan groups | largest at most 1.04 x smallest, none over 27% | 1.015, 25.2% | place-8 |
 | scan chains | 16, lengths within 5% | 16, 395 to 402 flops (1.8%) | place-9 |
 | shift edges of different groups | at least 7 ns apart | 9.30 ns slow, 9.69 ns fast | cts-1 |
-| routing | no overflow, no DRC | global route of cts-4 not finished at this commit; 824 overflow in five iterations on place-9 | route-4 |
+| routing | no overflow, no DRC | global route overflows 503 after 20 iterations (40,902 in route-3) | route-4 |
 | setup and hold, all modes, both corners, routed | no negative slack | not reached | |
 | static IR drop, func and shift at 1.25 x power | 2% per rail | not reached | |
 
 The flow figures come from the flow scripts of this commit (place-9,
-cts-4) and, where named, from commit 9ecd5d1 (place-8, cts-1); the runs are
+cts-4, route-4) and, where named, from commit 9ecd5d1 (place-8, cts-1); the runs are
 recorded in [runs/](runs/index.rst). Bench figures are from the RTL at the
 same commits, which has not changed since.
 
@@ -60,10 +60,10 @@ replacement and chain stitching, and the clock tree with setup and hold met
 on placement parasitics.
 
 Open: routing. Global routing over the bank columns was brought from
-40,902 overflow (route-3) to 824 in five iterations on the placed database
-by opening Metal5 over the banks to the router and splitting every net and
-clock tree at the channel mouths (place-9, cts-4), but no routed database
-exists at this commit, so detailed routing, GDS, the hand-off views, the
+40,902 overflow (route-3) to 503 (route-4) by opening Metal5 over the banks
+to the router and splitting every net and clock tree at the channel mouths
+(place-9, cts-4), but the flow still stops at global route, so no routed
+database exists at this commit, so detailed routing, GDS, the hand-off views, the
 project's checks on the final netlist and the full sign-off run
 (`make signoff`) have not run on it. The GDS and view stages and the
 final-netlist checks were run on the cts-3 database as a dry run. The cell count is 14% over the planned
