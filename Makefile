@@ -46,7 +46,7 @@ stamp_scan = flow/setup.tcl flow/scan.tcl $(FLOW_BUILD)/2_floorplan.odb $(FLOW_B
 stamp_pdn = flow/setup.tcl flow/pdn.tcl $(FLOW_BUILD)/3_scan.odb
 stamp_place = flow/setup.tcl flow/channels.tcl flow/place.tcl flow/stitch.tcl $(FLOW_BUILD)/4_pdn.odb $(SDC_SOURCES)
 stamp_cts = flow/setup.tcl flow/channels.tcl flow/cts.tcl $(cts_input) $(SDC_SOURCES)
-stamp_route = flow/setup.tcl flow/channels.tcl flow/route.tcl $(FLOW_BUILD)/6_cts.odb $(SDC_SOURCES)
+stamp_route = flow/setup.tcl flow/channels.tcl flow/mouths.tcl flow/route.tcl $(FLOW_BUILD)/6_cts.odb $(SDC_SOURCES)
 stamp_gds = flow/gds.py $(FLOW_BUILD)/final.def
 stamp_views = flow/setup.tcl flow/views.tcl $(FLOW_BUILD)/final.odb $(wildcard constraints/*) /opt/signoff/sdc.tcl
 
@@ -125,15 +125,21 @@ ci:
 final_spef = SPEF_SLOW=$(FLOW_BUILD)/views/tbd_integrator_slow.spef SPEF_FAST=$(FLOW_BUILD)/views/tbd_integrator_fast.spef
 
 # full sign-off from a clean checkout: every stage to GDS, the command in both IR cases, and the own checks
+# Every step runs even when an earlier one fails, and the target fails if any did; the
+# failed steps are listed at the end.
 signoff: final
-	signoff run signoff/tbd_integrator.toml -j $(NUM_THREADS) --out build/signoff/tbd_integrator-func
-	signoff run signoff/tbd_integrator.toml -j $(NUM_THREADS) -D power_case=shift -D power_workload=test=shift \
-	  --only power,ir --out build/signoff/tbd_integrator-shift
-	bash scripts/scan_shift_sim.sh $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/scan_chains.txt
-	bash scripts/four_state_sim.sh $(FLOW_BUILD)/final.odb
-	DATABASE=$(FLOW_BUILD)/final.odb $(final_spef) openroad -exit -no_init scripts/shift_edges.tcl
-	bash scripts/mbist_netlist_sim.sh $(FLOW_BUILD)/final.odb
-	DATABASE=$(FLOW_BUILD)/final.odb $(final_spef) openroad -exit -no_init scripts/clock_trees.tcl
+	@failed=""; \
+	step() { echo "== $$1"; shift; "$$@" || failed="$$failed $$name"; }; \
+	name=signoff-func; step "$$name" signoff run signoff/tbd_integrator.toml -j $(NUM_THREADS) --out build/signoff/tbd_integrator-func; \
+	name=signoff-shift-ir; step "$$name" signoff run signoff/tbd_integrator.toml -j $(NUM_THREADS) -D power_case=shift -D power_workload=test=shift \
+	  --only power,ir --out build/signoff/tbd_integrator-shift; \
+	name=scan-shift; step "$$name" bash scripts/scan_shift_sim.sh $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/scan_chains.txt; \
+	name=four-state; step "$$name" bash scripts/four_state_sim.sh $(FLOW_BUILD)/final.odb; \
+	name=shift-edges; step "$$name" env DATABASE=$(FLOW_BUILD)/final.odb $(final_spef) openroad -exit -no_init scripts/shift_edges.tcl; \
+	name=mbist; step "$$name" bash scripts/mbist_netlist_sim.sh $(FLOW_BUILD)/final.odb; \
+	name=clock-trees; step "$$name" env DATABASE=$(FLOW_BUILD)/final.odb $(final_spef) openroad -exit -no_init scripts/clock_trees.tcl; \
+	if [ -n "$$failed" ]; then echo "sign-off steps failed:$$failed"; exit 1; fi; \
+	echo "sign-off steps all passed"
 
 # each own check on a bad input, on the clock-tree database, which is not rebuilt here
 self_test_database ?= $(FLOW_BUILD)/6_cts.odb

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/channels.tcl
+source [file dirname [info script]]/mouths.tcl
 load_block $build/6_cts.odb
 
 set block [ord::get_db_block]
@@ -9,6 +10,22 @@ file mkdir $reports
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+
+# horizontal layers at routing
+# Each channel mouth carries about 200 signals across some 85 um of height. At the derating
+# that placement uses (Metal3 0.5, Metal5 0.15) the mouths overflowed by up to 46 wires
+# (route-4). Wires through a mouth are long straight runs with few pins, so the router
+# takes more of Metal3 and nearly all of Metal5 from here on. Placement keeps the higher
+# derating, since the placer reads it as demand.
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal5 0.0
+
+# channel loops
+# Take back into its channel every net that leaves a channel only to come back, and give
+# each signal one entry into each channel (mouths.tcl).
+estimate_parasitics -placement
+heal_channel_loops $block
+detailed_placement
 
 proc write_timing_summary {file} {
   set stream [open $file w]
@@ -34,11 +51,15 @@ proc report_paths {prefix} {
 }
 
 # global route
-# The router stops on overflow, and the congestion report is kept for the failed database.
+# The router may end with single overflows at a bank's pin edge (pin_edge_overflow in
+# mouths.tcl), which the detailed router resolves at the pin; anything else stops the flow,
+# and the database is kept for the congestion report.
 set congestion $reports/route_congestion.rpt
-if {[catch {global_route -congestion_iterations 20 -congestion_report_file $congestion -verbose} message]} {
+file delete $congestion
+global_route -congestion_iterations 20 -congestion_report_file $congestion -verbose -allow_congestion
+if {[catch {pin_edge_overflow $block $congestion 20} message]} {
   write_db $build/7_route_failed.odb
-  utl::error FLW 70 "global route overflows, see $congestion: $message"
+  error $message
 }
 
 # repair on global-route parasitics
@@ -46,10 +67,11 @@ estimate_parasitics -global_routing
 write_timing_summary $reports/groute_before_repair.txt
 repair_design
 global_route -start_incremental
-isolate_channels $block
-settle_cells $block
+heal_channel_loops $block
 detailed_placement
-global_route -end_incremental -congestion_report_file $congestion
+file delete $congestion
+global_route -end_incremental -congestion_report_file $congestion -allow_congestion
+pin_edge_overflow $block $congestion 20
 
 estimate_parasitics -global_routing
 repair_timing -setup -skip_pin_swap -repair_tns 100 -verbose
@@ -57,10 +79,11 @@ unset_dont_use sg13g2_dlygate4sd3_1
 repair_timing -hold -hold_margin 0.03 -verbose
 set_dont_use sg13g2_dlygate4sd3_1
 global_route -start_incremental
-isolate_channels $block
-settle_cells $block
+heal_channel_loops $block
 detailed_placement
-global_route -end_incremental -congestion_report_file $congestion
+file delete $congestion
+global_route -end_incremental -congestion_report_file $congestion -allow_congestion
+pin_edge_overflow $block $congestion 20
 
 # antennas
 # The bank LEF carries antenna areas on its inputs, so the repair sees the nets into
