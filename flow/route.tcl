@@ -62,28 +62,31 @@ if {[catch {pin_edge_overflow $block $congestion 20} message]} {
   error $message
 }
 
+# after each repair
+# The mouth pass edits the netlist, and removing a buffer while the router tracks changes
+# stopped it (GRT-0703), so each repair is followed by the mouth pass, legalization and a
+# new global route from scratch rather than an incremental one.
+proc reroute_after_repair {} {
+  global block congestion
+  heal_channel_loops $block
+  detailed_placement
+  file delete $congestion
+  global_route -congestion_iterations 20 -congestion_report_file $congestion -allow_congestion
+  pin_edge_overflow $block $congestion 20
+}
+
 # repair on global-route parasitics
 estimate_parasitics -global_routing
 write_timing_summary $reports/groute_before_repair.txt
 repair_design
-global_route -start_incremental
-heal_channel_loops $block
-detailed_placement
-file delete $congestion
-global_route -end_incremental -congestion_report_file $congestion -allow_congestion
-pin_edge_overflow $block $congestion 20
+reroute_after_repair
 
 estimate_parasitics -global_routing
 repair_timing -setup -skip_pin_swap -repair_tns 100 -verbose
 unset_dont_use sg13g2_dlygate4sd3_1
 repair_timing -hold -hold_margin 0.03 -verbose
 set_dont_use sg13g2_dlygate4sd3_1
-global_route -start_incremental
-heal_channel_loops $block
-detailed_placement
-file delete $congestion
-global_route -end_incremental -congestion_report_file $congestion -allow_congestion
-pin_edge_overflow $block $congestion 20
+reroute_after_repair
 
 # antennas
 # The bank LEF carries antenna areas on its inputs, so the repair sees the nets into
