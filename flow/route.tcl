@@ -63,11 +63,13 @@ if {[catch {pin_edge_overflow $block $congestion 20} message]} {
 }
 
 # after each repair
-# The mouth pass edits the netlist, and removing a buffer while the router tracks changes
-# stopped it (GRT-0703), so each repair is followed by the mouth pass, legalization and a
-# new global route from scratch rather than an incremental one.
+# The mouth pass edits the netlist. Removing a buffer while the resizer took its
+# parasitics from the global routes stopped the run (GRT-0703), in incremental routing and
+# out of it, so the pass runs on placement parasitics, and each repair is followed by
+# legalization and a new global route from scratch.
 proc reroute_after_repair {} {
   global block congestion
+  estimate_parasitics -placement
   heal_channel_loops $block
   detailed_placement
   file delete $congestion
