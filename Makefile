@@ -30,7 +30,7 @@ cts: $(FLOW_BUILD)/6_cts.odb
 route: $(FLOW_BUILD)/final.odb
 gds: $(FLOW_BUILD)/final.gds
 views: $(FLOW_BUILD)/views/tbd_integrator.lef
-final: route gds views
+final: route gds views $(FLOW_BUILD)/final.png
 ci-place: $(FLOW_BUILD)/5_place_global.odb
 
 # static drop of the placed grid with the six taps as sources
@@ -110,6 +110,10 @@ $(FLOW_BUILD)/views/tbd_integrator.lef: $(STAMPS)/views.sha256
 $(FLOW_BUILD)/%.png: $(FLOW_BUILD)/5_%.odb flow/layout_dump.py flow/layout_picture.py
 	openroad -python -exit -no_init flow/layout_dump.py $< $(FLOW_BUILD)/$*.boxes > $(LOGS)/$*_picture.log 2>&1
 	klayout -zz -r flow/layout_picture.py -rd boxes=$(FLOW_BUILD)/$*.boxes -rd picture=$@ -rd width=900 -rd height=610
+
+$(FLOW_BUILD)/final.png: $(FLOW_BUILD)/final.odb flow/layout_dump.py flow/layout_picture.py
+	openroad -python -exit -no_init flow/layout_dump.py $< $(FLOW_BUILD)/final.boxes > $(LOGS)/final_picture.log 2>&1
+	klayout -zz -r flow/layout_picture.py -rd boxes=$(FLOW_BUILD)/final.boxes -rd picture=$@ -rd width=900 -rd height=610
 
 # checks
 unit-tests:

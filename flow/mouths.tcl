@@ -188,11 +188,17 @@ proc merge_duplicate_entries {block} {
   return $merged
 }
 
-proc heal_channel_loops {block} {
+# The merge edits the database directly, and the resizer's next insertion after it found
+# its parasitics inconsistent (EST-0104) once repair had run, so the merge runs only in the
+# first pass, ahead of any repair, and is followed by a fresh estimate.
+proc heal_channel_loops {block {merge 1}} {
   pull_back_cells $block
   # an entry buffer that was a loop shows only once its driver is back in the channel
   remove_loop_buffers $block
-  merge_duplicate_entries $block
+  if {$merge} {
+    merge_duplicate_entries $block
+    estimate_parasitics -placement
+  }
   isolate_channels $block
   settle_cells $block
 }

@@ -70,7 +70,7 @@ if {[catch {pin_edge_overflow $block $congestion 20} message]} {
 proc reroute_after_repair {} {
   global block congestion
   estimate_parasitics -placement
-  heal_channel_loops $block
+  heal_channel_loops $block 0
   detailed_placement
   file delete $congestion
   global_route -congestion_iterations 20 -congestion_report_file $congestion -allow_congestion
@@ -82,6 +82,7 @@ estimate_parasitics -global_routing
 write_timing_summary $reports/groute_before_repair.txt
 repair_design
 reroute_after_repair
+write_db $build/7_groute_design.odb
 
 estimate_parasitics -global_routing
 repair_timing -setup -skip_pin_swap -repair_tns 100 -verbose
@@ -89,6 +90,7 @@ unset_dont_use sg13g2_dlygate4sd3_1
 repair_timing -hold -hold_margin 0.03 -verbose
 set_dont_use sg13g2_dlygate4sd3_1
 reroute_after_repair
+write_db $build/7_groute_timing.odb
 
 # antennas
 # The bank LEF carries antenna areas on its inputs, so the repair sees the nets into
