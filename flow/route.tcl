@@ -95,6 +95,10 @@ write_db $build/7_groute_timing.odb
 # antennas
 # The bank LEF carries antenna areas on its inputs, so the repair sees the nets into
 # the banks like any other net.
+# The single overflows at the bank pin edges never clear, so every global route runs all
+# its congestion iterations; the reroutes inside the repair get two.
+grt::set_congestion_iterations 2
+grt::set_allow_congestion 1
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
 check_placement -verbose
 
