@@ -93,13 +93,9 @@ reroute_after_repair
 write_db $build/7_groute_timing.odb
 
 # antennas
-# The bank LEF carries antenna areas on its inputs, so the repair sees the nets into
-# the banks like any other net.
-# The single overflows at the bank pin edges never clear, so every global route runs all
-# its congestion iterations; the reroutes inside the repair get two.
-grt::set_congestion_iterations 2
-grt::set_allow_congestion 1
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+# Antenna repair runs after detailed routing only. Ahead of it, the reroute inside
+# repair_antennas after its first 884 diodes had not ended after 23 minutes on the cts-4
+# database (route-5), where a full global route takes six.
 check_placement -verbose
 
 estimate_parasitics -global_routing
@@ -139,7 +135,9 @@ detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1 \
 # A diode added after routing needs a second pass of the router.
 if {[check_antennas -report_file $reports/route_antennas.txt] > 0} {
   remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+  grt::set_congestion_iterations 2
+  grt::set_allow_congestion 1
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
   filler_placement $fillers
   detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1 \
     -bottom_routing_layer Metal2 -top_routing_layer Metal5

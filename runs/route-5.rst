@@ -1,0 +1,90 @@
+Channel mouths and the first routed database
+============================================
+
+route-5 takes the cts-4 database (place-9, cts-4) through routing with the
+mouth pass of ``flow/mouths.tcl`` and the routing-stage layer settings of
+``flow/route.tcl``.
+
+Where route-4 overflowed
+------------------------
+
+Sorting route-4's congestion report by position put nearly all of its 503
+overflow within 50 um of a column edge, at the channel mouths: x 2,100 to
+2,150 um on the east column and 850 to 900 um on the west, most of it at
+the mouths of channels 2, 3 and 7. The vertical overflow over the banks came
+from wires that found the mouth full and went round through the bank rows.
+
+The nets that cross each mouth were then counted from the pins' positions.
+The ports of one bank pair need 194 signals through its mouth (112 inputs,
+82 outputs); cts-4 had 212 to 277 a channel. Two faults of the mouth pass
+made up most of the excess:
+
+- 58 entry buffers were driven from inside their own channel, so their nets
+  left the channel and came back;
+- 91 entry buffers carried a signal that already had an entry into the same
+  channel: repair after one mouth pass had split a net, and the next pass
+  gave each part its own entry.
+
+With both removed the crossings fell to 202 to 229 a channel. Against them a
+mouth offers about 11.7 gcell rows of Metal3 and Metal5 tracks, some 230 at
+the placement derating (Metal3 0.5, Metal5 0.15).
+
+Global-route trials
+-------------------
+
+Each trial is a 20-iteration global route of the cts-4 database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - Metal3, Metal5 adjustment
+     - mouth pass
+     - overflow
+   * - route-4
+     - 0.5, 0.15
+     - as cts-4
+     - 503
+   * - a
+     - 0.35, 0.05
+     - as cts-4
+     - 22
+   * - b
+     - 0.3, 0.0
+     - as cts-4
+     - 13
+   * - c
+     - 0.35, 0.05
+     - loops and duplicates removed
+     - 6
+   * - d
+     - 0.3, 0.0
+     - loops and duplicates removed
+     - 3
+
+The flow takes trial d: ``route.tcl`` lowers the Metal3 and Metal5
+adjustments at routing only (placement keeps its derating, which the placer
+reads as demand), and runs ``heal_channel_loops`` before the first global
+route and after each repair.
+
+The overflow that remains is one wire at a time on a vertical edge of zero
+capacity one gcell inside a bank, beside its pin edge, on entry and
+pair-to-merge nets of channels 2 and 3. The pin lies on the channel edge of
+the bank, and the router's access point falls on a track just inside the
+bank's gcell. ``pin_edge_overflow`` accepts up to 20 of these and fails on
+any other overflow; on route-4's report it failed (302 overflowing gcells
+away from a pin edge), and it passed trials b and d.
+
+Faults met on the way
+---------------------
+
+- Removing a mouth buffer while the resizer took parasitics from the global
+  routes stopped the run with GRT-0703, in incremental routing and out of
+  it. The mouth pass now runs on placement parasitics, and each repair is
+  followed by a fresh global route.
+- After hold repair, the resizer's first insertion after a merge by direct
+  database edits stopped the run with EST-0104. Duplicate entries are now
+  merged only in the first pass, ahead of any repair.
+- Since the pin-edge overflows never clear, every global route runs all its
+  congestion iterations. Inside antenna repair that made the first reroute
+  run for over 20 minutes; the reroutes there now get two iterations.
