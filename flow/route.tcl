@@ -130,9 +130,11 @@ filler_placement $fillers
 check_placement
 
 # detailed route
+# The detailed router takes its layers from set_routing_layers: signals and clocks stop
+# at Metal5, which the global routes already do, since TopMetal1 had no capacity there.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set drc_report $reports/route_drc.rpt
-detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1 \
-    -bottom_routing_layer Metal2 -top_routing_layer Metal5
+detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
 
 # antenna check
 # A diode added after routing needs a second pass of the router.
@@ -142,8 +144,7 @@ if {[check_antennas -report_file $reports/route_antennas.txt] > 0} {
   grt::set_allow_congestion 1
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
   filler_placement $fillers
-  detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1 \
-    -bottom_routing_layer Metal2 -top_routing_layer Metal5
+  detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
   check_antennas -report_file $reports/route_antennas.txt
 }
 if {![design_is_routed]} {

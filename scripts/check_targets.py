@@ -258,7 +258,10 @@ def flow_settings():
         if not adjustment or float(adjustment.group(1)) != 1.0:
             found["global routing layer %s above %s with capacity" % (match.group(2), TOP_SIGNAL_LAYER)] = None
     route = open(os.path.join(ROOT, "flow", "route.tcl")).read()
-    tops = re.findall(r"-top_routing_layer\s+(\S+)", route)
+    # the last set_routing_layers ahead of detailed_route names the detailed router's layers
+    before = route.split("detailed_route", 1)[0]
+    tops = [m.group(2) for m in re.finditer(r"set_routing_layers\s+-signal\s+(\S+)-(\S+)", before)][-1:]
+    tops += [m.group(2) for m in re.finditer(r"-clock\s+(\S+)-(\S+)", before)][-1:]
     found["detailed routing top layer"] = tops[0] if tops else None
     for top in tops:
         if top != TOP_SIGNAL_LAYER:
