@@ -130,7 +130,10 @@ proc root_driver {net} {
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {![string match sg13g2_buf_* $master] || [dict exists $seen [$inst getName]]} {
+    # A mouth buffer is a root of its own: an entry that feeds another entry of the same
+    # channel must not be merged into it, or the second would drive its own input.
+    if {![string match sg13g2_buf_* $master] || [string match channel_* [$inst getName]] ||
+        [dict exists $seen [$inst getName]]} {
       return [$inst getName]/[[$driver getMTerm] getName]
     }
     dict set seen [$inst getName] 1
@@ -184,14 +187,66 @@ proc merge_duplicate_entries {block} {
       incr merged
     }
   }
-  utl::info FLW 97 "$merged entry buffers merged into the first entry of the same signal and channel"
+  # a buffer whose only load was a merged entry now drives nothing, and goes too
+  set dead 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+      if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm X] getNet]
+      if {$output eq "NULL" || [llength [$output getBTerms]] > 0 || [llength [$output getITerms]] > 1} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        $iterm disconnect
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr dead
+      set changed 1
+    }
+  }
+  utl::info FLW 97 "$merged entry buffers merged into the first entry of the same signal and channel, $dead buffers left without a load removed"
   return $merged
 }
 
 # The merge edits the database directly, and the resizer's next insertion after it found
 # its parasitics inconsistent (EST-0104) once repair had run, so the merge runs only in the
 # first pass, ahead of any repair, and is followed by a fresh estimate.
+# nets with a driver and no load, and mouth buffers on their own output
+proc dangling_nets {block} {
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set loads 0
+    set drivers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        incr drivers
+      } else {
+        incr loads
+      }
+    }
+    if {$drivers > 0 && $loads == 0} {
+      incr count
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[string match channel_* [$inst getName]] &&
+        [[$inst findITerm A] getNet] eq [[$inst findITerm X] getNet]} {
+      incr count
+    }
+  }
+  return $count
+}
+
 proc heal_channel_loops {block {merge 1}} {
+  set dangling [dangling_nets $block]
   pull_back_cells $block
   # an entry buffer that was a loop shows only once its driver is back in the channel
   remove_loop_buffers $block
@@ -201,6 +256,11 @@ proc heal_channel_loops {block {merge 1}} {
   }
   isolate_channels $block
   settle_cells $block
+  # the pass only moves loads between drivers of one signal, so no net may lose them all
+  set after [dangling_nets $block]
+  if {$after > $dangling} {
+    utl::error FLW 89 "the mouth pass left [expr {$after - $dangling}] nets without a load"
+  }
 }
 
 # Overflow left at a bank's pin edge
