@@ -126,6 +126,20 @@ names TopMetal1 as the router's top layer with an adjustment of 1.0, so that it 
 no wire, and limits detailed routing to Metal2 through Metal5. On cts-3 this alone took
 the overflow after five iterations from 40,902 (route-3, twenty iterations) to 8,479.
 
+At routing, the flow lowers the Metal3 adjustment from 0.5 to 0.3 and the Metal5
+adjustment from 0.15 to 0.0: each channel mouth carries about 200 signals over some
+85 um of height, which the placement derating does not leave room for (route-5). The
+detailed router is limited to Metal2 through Metal5 by ``set_routing_layers`` ahead of
+``detailed_route``.
+
+Before the first global route and after each repair, the mouth pass (``mouths.tcl``)
+removes entry buffers that are driven from inside their own channel and exit buffers whose
+loads all lie in it, merges the further entries of one signal into the same channel into
+the first, and removes the buffers that this leaves without a load. It fails if any net is
+left without a load. The global route may then end with up to 20 single overflows on the
+gcell just inside a bank's pin edge, where the access point of a pin falls on a track of
+the bank's gcell; any other overflow stops the flow.
+
 Pins
 ----
 

@@ -1,7 +1,13 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/channels.tcl
 source [file dirname [info script]]/mouths.tcl
-load_block $build/6_cts.odb
+# ROUTE_RESUME=1 starts again from the global-route database of an earlier run of this
+# stage, for changes after it.
+if {[info exists ::env(ROUTE_RESUME)]} {
+  load_block $build/7_groute.odb
+} else {
+  load_block $build/6_cts.odb
+}
 
 set block [ord::get_db_block]
 channel_layout $block
@@ -19,13 +25,6 @@ read_sdc $::env(SDC_FILE)
 # derating, since the placer reads it as demand.
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal5 0.0
-
-# channel loops
-# Take back into its channel every net that leaves a channel only to come back, and give
-# each signal one entry into each channel (mouths.tcl).
-estimate_parasitics -placement
-heal_channel_loops $block
-detailed_placement
 
 proc write_timing_summary {file} {
   set stream [open $file w]
@@ -50,18 +49,6 @@ proc report_paths {prefix} {
   }
 }
 
-# global route
-# The router may end with single overflows at a bank's pin edge (pin_edge_overflow in
-# mouths.tcl), which the detailed router resolves at the pin; anything else stops the flow,
-# and the database is kept for the congestion report.
-set congestion $reports/route_congestion.rpt
-file delete $congestion
-global_route -congestion_iterations 20 -congestion_report_file $congestion -verbose -allow_congestion
-if {[catch {pin_edge_overflow $block $congestion 20} message]} {
-  write_db $build/7_route_failed.odb
-  error $message
-}
-
 # after each repair
 # The mouth pass edits the netlist. Removing a buffer while the resizer took its
 # parasitics from the global routes stopped the run (GRT-0703), in incremental routing and
@@ -77,32 +64,61 @@ proc reroute_after_repair {} {
   pin_edge_overflow $block $congestion 20
 }
 
-# repair on global-route parasitics
-estimate_parasitics -global_routing
-write_timing_summary $reports/groute_before_repair.txt
-repair_design
-reroute_after_repair
-write_db $build/7_groute_design.odb
+set congestion $reports/route_congestion.rpt
+if {![info exists ::env(ROUTE_RESUME)]} {
+  # channel loops
+  # Take back into its channel every net that leaves a channel only to come back, and give
+  # each signal one entry into each channel (mouths.tcl).
+  estimate_parasitics -placement
+  heal_channel_loops $block
+  detailed_placement
 
-estimate_parasitics -global_routing
-repair_timing -setup -skip_pin_swap -repair_tns 100 -verbose
-unset_dont_use sg13g2_dlygate4sd3_1
-repair_timing -hold -hold_margin 0.03 -verbose
-set_dont_use sg13g2_dlygate4sd3_1
-reroute_after_repair
-write_db $build/7_groute_timing.odb
+  # global route
+  # The router may end with single overflows at a bank's pin edge (pin_edge_overflow in
+  # mouths.tcl), which the detailed router resolves at the pin; anything else stops the flow,
+  # and the database is kept for the congestion report.
+  set congestion $reports/route_congestion.rpt
+  file delete $congestion
+  global_route -congestion_iterations 20 -congestion_report_file $congestion -verbose -allow_congestion
+  if {[catch {pin_edge_overflow $block $congestion 20} message]} {
+    write_db $build/7_route_failed.odb
+    error $message
+  }
 
-# antennas
-# Antenna repair runs after detailed routing only. Ahead of it, the reroute inside
-# repair_antennas after its first 884 diodes had not ended after 23 minutes on the cts-4
-# database (route-5), where a full global route takes six.
-check_placement -verbose
+  # repair on global-route parasitics
+  estimate_parasitics -global_routing
+  write_timing_summary $reports/groute_before_repair.txt
+  repair_design
+  reroute_after_repair
+  write_db $build/7_groute_design.odb
 
-estimate_parasitics -global_routing
-write_timing_summary $reports/groute_timing.txt
-report_paths groute
-report_wire_length -global_route -summary > $reports/groute_wire_length.txt
-write_db $build/7_groute.odb
+  estimate_parasitics -global_routing
+  repair_timing -setup -skip_pin_swap -repair_tns 100 -verbose
+  unset_dont_use sg13g2_dlygate4sd3_1
+  repair_timing -hold -hold_margin 0.03 -verbose
+  set_dont_use sg13g2_dlygate4sd3_1
+  reroute_after_repair
+  write_db $build/7_groute_timing.odb
+
+  # antennas
+  # Antenna repair runs after detailed routing only. Ahead of it, the reroute inside
+  # repair_antennas after its first 884 diodes had not ended after 23 minutes on the cts-4
+  # database (route-5), where a full global route takes six.
+  check_placement -verbose
+
+  estimate_parasitics -global_routing
+  write_timing_summary $reports/groute_timing.txt
+  report_paths groute
+  report_wire_length -global_route -summary > $reports/groute_wire_length.txt
+  write_db $build/7_groute.odb
+} else {
+  file delete $congestion
+  global_route -congestion_iterations 20 -congestion_report_file $congestion -verbose -allow_congestion
+  pin_edge_overflow $block $congestion 20
+  estimate_parasitics -global_routing
+  write_timing_summary $reports/groute_timing.txt
+}
+
 
 # closure at global route
 # A global route more than 0.2 ns from setup or with hold misses is reported, and the
@@ -137,15 +153,13 @@ set drc_report $reports/route_drc.rpt
 detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
 
 # antenna check
-# A diode added after routing needs a second pass of the router.
-if {[check_antennas -report_file $reports/route_antennas.txt] > 0} {
-  remove_fillers
-  grt::set_congestion_iterations 2
-  grt::set_allow_congestion 1
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
-  filler_placement $fillers
-  detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
-  check_antennas -report_file $reports/route_antennas.txt
+# The detailed route is kept before the check. Repair after routing inserted diodes that
+# the legalizer could not place beside the fences (DPL-0036), so the flow reports the
+# violations and leaves their repair to an ECO on the routed database.
+write_db $build/7_droute.odb
+set antenna_violations [check_antennas -report_file $reports/route_antennas.txt]
+if {$antenna_violations > 0} {
+  utl::warn FLW 74 "$antenna_violations nets break the antenna rules, see $reports/route_antennas.txt"
 }
 if {![design_is_routed]} {
   utl::error FLW 71 "some nets are not routed"

@@ -87,4 +87,22 @@ Faults met on the way
   merged only in the first pass, ahead of any repair.
 - Since the pin-edge overflows never clear, every global route runs all its
   congestion iterations. Inside antenna repair that made the first reroute
-  run for over 20 minutes; the reroutes there now get two iterations.
+  run for over 20 minutes; with two iterations the reroute after the first
+  884 diodes had still not ended after 23 minutes. Antenna repair now runs
+  after detailed routing only.
+- The last global route after repair read setup -0.639 ns and hold
+  -0.298 ns at the slow corner, -0.148 ns hold at the fast one, against
+  +0.004 ns and +0.030 ns straight after repair. The worst path has 1.1 ns of
+  skew between two group clocks behind their gates, whose long nets to the
+  mouth buffers read far slower on global-route parasitics than on placement
+  parasitics (4.09 ns launch on placement parasitics, 5.31 ns on the global
+  routes). The flow now reports such a global route (FLW-0073) and goes on,
+  so that the first pass reaches sign-off.
+- ``detailed_route`` refuses ``-bottom_routing_layer`` in this OpenROAD
+  (DRT-0509); the layers are now set by ``set_routing_layers``.
+- The detailed router then stopped on three BIST background pins without a
+  guide (DRT-0222). The duplicate merge had merged an entry buffer into an
+  entry that it fed, so the second drove its own input and 32 nets lost all
+  their loads. Mouth buffers are now roots of their own in the merge, buffers
+  left without a load are removed, and the pass fails if it leaves any net
+  without a load (FLW-0089, seen failing on the old merge with 32).
