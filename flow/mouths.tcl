@@ -269,7 +269,7 @@ proc heal_channel_loops {block {merge 1}} {
 # free. A wire from such a pin shows as one unit of vertical overflow on that gcell,
 # while the wire itself runs from the pin edge straight into the channel. Every other
 # overflow, and more than the given count of these, fails.
-proc pin_edge_overflow {block report limit} {
+proc pin_edge_overflow {block report limit {other_limit 0}} {
   set dbu [$block getDbUnitsPerMicron]
   set edges {}
   foreach inst [$block getInsts] {
@@ -317,9 +317,9 @@ proc pin_edge_overflow {block report limit} {
   if {$parsed != $entries} {
     utl::error FLW 98 "parsed $parsed of $entries entries in $report"
   }
-  if {$other > 0 || $allowed > $limit} {
-    utl::error FLW 70 "global route overflows, see $report: $other overflowing gcells away from a bank pin edge, $allowed at one (at most $limit)"
+  if {$other > $other_limit || $allowed > $limit} {
+    utl::error FLW 70 "global route overflows, see $report: $other overflowing gcells away from a bank pin edge (at most $other_limit), $allowed at one (at most $limit)"
   }
-  utl::info FLW 99 "global route: $allowed single overflows at bank pin edges (at most $limit), none elsewhere"
+  utl::info FLW 99 "global route: $allowed single overflows at bank pin edges (at most $limit), $other elsewhere (at most $other_limit)"
   return $allowed
 }

@@ -111,6 +111,42 @@ Area is standard-cell area without the banks.
      - 503
      - n/a
      - n/a
+   * - route-5
+     - as place-9
+     - detailed route, stopped (DRT-0222)
+     - -0.639
+     - n/a
+     - -0.298 (slow)
+     - 4
+     - n/a
+     - n/a
+   * - place-10
+     - as place-9, clean checkout
+     - detailed placement, setup repair
+     - +0.012
+     - 0.0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - cts-5
+     - as place-10
+     - clock tree, setup and hold repair
+     - +0.036
+     - 0.0
+     - +0.028 (fast)
+     - n/a
+     - n/a
+     - n/a
+   * - route-6
+     - as place-10
+     - ROUTE6_STAGE
+     - -0.550
+     - -1.9
+     - -0.106 (slow)
+     - ROUTE6_OVERFLOW
+     - ROUTE6_DRC
+     - n/a
 
 Records
 -------
@@ -122,3 +158,4 @@ Records
    place-1
    cts-1
    route-1
+   route-5

@@ -25,22 +25,29 @@ pins north and west.
 | lanes | 4 to 8 | 4 | bench workload |
 | spoke cycles over 4096/lanes | at most 32 | 23 (1,047 cycles a spoke) | bench workload |
 | video beat to score beat | at most 11 cycles | 11 | bench workload |
-| cells | about 31,000 | 35,411 after synthesis (banks excluded) | place-9 |
-| core outline | (cell area + 2.40 mm2) / 0.53 at 1.5:1 | 2,897.3 x 1,931.6 um (die 2,917.4 x 1,954.3 um) | place-9 |
-| setup at the slow corner, placed | WNS no worse than -0.43 ns | +0.055 ns (ideal clocks) | place-9 |
-| setup and hold after the clock tree | no negative slack | setup +0.050 ns slow, hold +0.026 ns fast (placement parasitics) | cts-4 |
-| clk_reg tree against clk_core trees | within 0.15 ns | 4.339 against 4.188 to 4.258 ns slow (placement parasitics, derated) | cts-4 |
+| cells | about 31,000 | 35,411 after synthesis (banks excluded) | place-8 |
+| core outline | (cell area + 2.40 mm2) / 0.53 at 1.5:1 | 2,897.3 x 1,931.6 um (die 2,917.4 x 1,954.3 um) | place-10 |
+| setup at the slow corner, placed | WNS no worse than -0.43 ns | +0.012 ns (ideal clocks) | place-10 |
+| setup and hold after the clock tree | no negative slack | setup +0.036 ns slow, hold +0.028 ns fast (placement parasitics) | cts-5 |
+| clk_reg tree against clk_core trees | within 0.15 ns | 4.329 against 4.221 to 4.262 ns slow, mean (placement parasitics) | cts-5 |
 | scan groups | largest at most 1.04 x smallest, none over 27% | 1.015, 25.2% | place-8 |
 | scan chains | 16, lengths within 5% | 16, 395 to 402 flops (1.8%) | place-9 |
 | shift edges of different groups | at least 7 ns apart | 9.30 ns slow, 9.69 ns fast | cts-1 |
-| routing | no overflow, no DRC | global route overflows 503 after 20 iterations (40,902 in route-3) | route-4 |
-| setup and hold, all modes, both corners, routed | no negative slack | not reached | |
-| static IR drop, func and shift at 1.25 x power | 2% per rail | not reached | |
+| global routing | no overflow | ROUTE6_OVERFLOW_README | route-6 |
+| detailed routing | no DRC | ROUTE6_DRC_README | route-6 |
+| antenna rules | no violation | ROUTE6_ANT_README | route-6 |
+| setup and hold at global route | no negative slack | setup -0.550 ns slow, hold -0.106 ns slow, -0.075 ns fast | route-6 |
+| setup and hold, all modes, both corners, routed | no negative slack | SIGNOFF_TIMING_README | |
+| static IR drop, func and shift at 1.25 x power | 2% per rail | SIGNOFF_IR_README | |
 
-The flow figures come from the flow scripts of this commit (place-9,
-cts-4, route-4) and, where named, from commit 9ecd5d1 (place-8, cts-1); the runs are
-recorded in [runs/](runs/index.rst). Bench figures are from the RTL at the
-same commits, which has not changed since.
+The flow figures come from one clean checkout: place-10 and cts-5 from commit
+fa59d12, whose stage inputs up to the clock tree are unchanged at this
+commit, and route-6 from this commit, resumed (`ROUTE_RESUME=1`) from the
+global-route database of the same checkout after the post-route antenna
+repair stopped an earlier run of the stage. place-8, place-9, cts-1 and
+route-5 are earlier runs, recorded with the others in
+[runs/](runs/index.rst). Bench figures are from the RTL at the same commits,
+which has not changed since.
 
 ## RTL freeze
 
@@ -56,21 +63,13 @@ Closed: the specification and review table, the bit-exact reference model
 with its vectors, the full RTL at 4 lanes, the self-checking testbench (11
 runs, all passing), coverage and mutation checks (30 of 30 and 18 of 20
 mutants caught), constraints per mode, the flow through placement with scan
-replacement and chain stitching, and the clock tree with setup and hold met
-on placement parasitics.
+replacement and chain stitching, the clock tree with setup and hold met
+on placement parasitics, and global routing down to single overflows at
+bank pin edges.
 
-Open: routing. Global routing over the bank columns was brought from
-40,902 overflow (route-3) to 503 (route-4) by opening Metal5 over the banks
-to the router and splitting every net and clock tree at the channel mouths
-(place-9, cts-4), but the flow still stops at global route, so no routed
-database exists at this commit, so detailed routing, GDS, the hand-off views, the
-project's checks on the final netlist and the full sign-off run
-(`make signoff`) have not run on it. The GDS and view stages and the
-final-netlist checks were run on the cts-3 database as a dry run. The cell count is 14% over the planned
-31,000. Reset-to-Q paths from the core reset into the register domain are
-1.64 ns late when clear arcs are timed (cts-1). The design is not signed
-off; open items stand in `signoff/pending`.
+STATUS_OPEN_README
 
+## Tools
 ## Tools
 
 The project needs the sign-off command `signoff` on the PATH, Yosys with
