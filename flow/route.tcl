@@ -148,6 +148,10 @@ foreach lib [[ord::get_db] getLibs] {
 filler_placement $fillers
 check_placement
 
+# supply pins of every cell added since the grid, fill included (route-6 left 386,564
+# supply pins on no net)
+global_connect
+
 # detailed route
 # The detailed router takes its layers from set_routing_layers: signals and clocks stop
 # at Metal5, which the global routes already do, since TopMetal1 had no capacity there.
@@ -168,6 +172,7 @@ if {![design_is_routed]} {
   utl::error FLW 71 "some nets are not routed"
 }
 
+global_connect
 write_db $build/7_route.odb
 write_db $build/final.odb
 write_def $build/final.def

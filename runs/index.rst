@@ -140,12 +140,12 @@ Area is standard-cell area without the banks.
      - n/a
    * - route-6
      - as place-10
-     - ROUTE6_STAGE
-     - -0.550
-     - -1.9
-     - -0.106 (slow)
-     - ROUTE6_OVERFLOW
-     - ROUTE6_DRC
+     - detailed route, GDS, views
+     - -7.391
+     - -2,743
+     - -1.031 (slow)
+     - 3
+     - 0
      - n/a
 
 Records

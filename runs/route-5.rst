@@ -106,3 +106,46 @@ Faults met on the way
   their loads. Mouth buffers are now roots of their own in the merge, buffers
   left without a load are removed, and the pass fails if it leaves any net
   without a load (FLW-0089, seen failing on the old merge with 32).
+
+route-6: the clean checkout
+---------------------------
+
+A clean checkout ran ``make signoff`` from synthesis: place-10 (setup WNS
++0.012 ns, ideal clocks) and cts-5 (setup +0.036 ns slow, hold +0.028 ns
+fast, placement parasitics; core-tree means 4.221 to 4.262 ns, register
+tree 4.329 ns, bank lead 1.207 ns slow and 0.484 ns fast) at commit fa59d12,
+whose stage inputs up to the clock tree are unchanged since. The route stage
+was run again in the same checkout after each fault above was mended.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-6
+   * - global route, first, before repair
+     - 4 single overflows at bank pin edges; setup -1.871 ns, hold -0.747 ns
+       slow, -0.374 ns fast
+   * - global route after repair and the last mouth pass
+     - 2 single overflows at bank pin edges; setup -0.550 ns (TNS -1.9),
+       hold -0.106 ns slow, -0.075 ns fast
+   * - detailed route, first attempt (stopped in antenna repair, DPL-0036)
+     - 0 violations after 26 iterations; 432 nets (634 pins) over the
+       antenna rules
+   * - global route, resumed from the saved global-route database
+     - 2 single overflows at bank pin edges and 1 at the west pin edge
+   * - detailed route
+     - 0 violations after the last iteration
+   * - antenna check
+     - 446 nets (635 pins) over the rules; not repaired
+   * - timing on the flow's extraction (kit rules, one SPEF at both corners)
+     - setup -7.391 ns (TNS -2,743), hold -1.031 ns slow, -0.656 ns fast
+
+The routed timing is far from the global route's. The worst setup path is a
+recovery check from the core reset whose capture clock arrives 6.98 ns
+after the edge, against 4.2 ns planned by the tree and 2.53 ns at the
+launching flop: the clock nets, routed on Metal2 to Metal5 with no rule of
+their own, and the single group gates (``sg13g2_lgcp_1``) driving the long
+nets to the mouth buffers, read far slower extracted than estimated. This is
+the first item of closure: clock nets on Metal4 and Metal5 with a
+non-default rule, a stronger driver behind each group gate, and the tree
+balanced on routed parasitics.

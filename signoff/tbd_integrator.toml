@@ -69,6 +69,16 @@ names = ["video_tdata"]
 reason = "the likelihood table is indexed by the top five amplitude bits, so bits 2 to 0 of each data byte feed nothing outside the header fields"
 
 [[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "the registers are 32-bit words, addressed by bits 11 to 2; the byte offset within a word is not decoded"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the register file answers OKAY (00) or SLVERR (10) only, so bit 0 of each response is always 0"
+
+[[allow]]
 what = "latch"
 names = ["scan_lockup*"]
 reason = "lockup latch where a group-3 chain passes from the register tree to the core tree; it is open while the launching clock is low"

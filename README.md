@@ -11,12 +11,12 @@ out. Registers and memory BIST are reached over AXI4-Lite at half the core
 clock. Scan runs in four groups on staggered 25 MHz shift clocks to limit
 shift current.
 
-![placed design, banks grey, bank-pair channels orange](runs/place.png)
+![routed design, banks grey, bank-pair channels orange](runs/route.png)
 
-Placed design (run place-9): two columns of eight banks, each pair's logic
-fenced into its channel (orange) with buffers at the channel mouths, the
-bank merge in a square at mid-spine (red), the other units in the spine,
-pins north and west.
+Routed design (run route-6), cells coloured by unit: two columns of eight
+banks, each pair's logic fenced into its channel (orange) with buffers at
+the channel mouths, the bank merge in a square at mid-spine (red), the other
+units in the spine, pins north and west.
 
 ## Targets and measured results
 
@@ -33,12 +33,13 @@ pins north and west.
 | scan groups | largest at most 1.04 x smallest, none over 27% | 1.015, 25.2% | place-8 |
 | scan chains | 16, lengths within 5% | 16, 395 to 402 flops (1.8%) | place-9 |
 | shift edges of different groups | at least 7 ns apart | 9.30 ns slow, 9.69 ns fast | cts-1 |
-| global routing | no overflow | ROUTE6_OVERFLOW_README | route-6 |
-| detailed routing | no DRC | ROUTE6_DRC_README | route-6 |
-| antenna rules | no violation | ROUTE6_ANT_README | route-6 |
+| global routing | no overflow | 3 single overflows after 20 iterations (2 at bank pin edges, 1 at the west pin edge), 503 in route-4 | route-6 |
+| detailed routing | no DRC | 0 router violations after the last iteration (flow detailed route) | route-6 |
+| antenna rules | no violation | 446 nets (635 pins) over the rules, not repaired | route-6 |
 | setup and hold at global route | no negative slack | setup -0.550 ns slow, hold -0.106 ns slow, -0.075 ns fast | route-6 |
-| setup and hold, all modes, both corners, routed | no negative slack | SIGNOFF_TIMING_README | |
-| static IR drop, func and shift at 1.25 x power | 2% per rail | SIGNOFF_IR_README | |
+| setup and hold, routed, flow extraction (func) | no negative slack | setup -7.391 ns slow (TNS -2,743), hold -1.031 ns slow, -0.656 ns fast | route-6 |
+| setup and hold, all modes, both corners, routed | no negative slack | func, from `signoff run` on route-6: setup -8.55 ns slow, -1.18 ns typical; hold -1.30 ns slow, -0.44 ns fast; recovery -1.68 ns slow (other modes in the run's report) | |
+| static IR drop, func and shift at 1.25 x power | 2% per rail | not judged: the sign-off run of route-6 had not reached power and IR when these figures were written | |
 
 The flow figures come from one clean checkout: place-10 and cts-5 from commit
 fa59d12, whose stage inputs up to the clock tree are unchanged at this
@@ -67,7 +68,25 @@ replacement and chain stitching, the clock tree with setup and hold met
 on placement parasitics, and global routing down to single overflows at
 bank pin edges.
 
-STATUS_OPEN_README
+Open: closure. A clean checkout has built every stage to GDS and the
+hand-off views (place-10, cts-5, route-6), with the global route down to
+three single overflows, a detailed route with no router violation, and
+`signoff run` started on it. Of its checks, lock, design, size, bench,
+placement, equivalence, macros, crossings, coverage, parasitics and corners
+pass; antenna (446 nets, not repaired), electrical (slew and capacitance,
+1,693 pins over at the slow corner), slack (1,516 setup endpoints late in
+func at the slow corner), grid (supply pins of late cells left unconnected,
+mended in the flow at this commit but not run again) and structure (the
+AXI-Lite byte-offset inputs and response bit 0, now listed with reasons)
+fail. DRC, LVS, power and IR had not been judged when these figures were
+written, and the shift IR case and the project's own checks on the final
+netlist have not run on route-6. The routed timing is far from the global
+route's: the clock nets, routed with no rule of their own, and the weak
+group gates read the capture clock up to 7 ns after the edge (see
+runs/route-5.rst). The cell count is 14% over the planned 31,000.
+Reset-to-Q paths from the core reset into the register domain are 1.64 ns
+late when clear arcs are timed (cts-1). The design is not signed off; open
+items stand in `signoff/pending`.
 
 ## Tools
 ## Tools
