@@ -73,13 +73,13 @@ hand-off views (place-10, cts-5, route-6), with the global route down to
 three single overflows, a detailed route with no router violation, and
 `signoff run` started on it. Of its checks, lock, design, size, bench,
 placement, equivalence, macros, crossings, coverage, parasitics and corners
-pass; antenna (446 nets, not repaired), electrical (slew and capacitance,
+pass, and so do routing, sdc, power and the constraint checks; antenna (446 nets, not repaired), electrical (slew and capacitance,
 1,693 pins over at the slow corner), slack (1,516 setup endpoints late in
 func at the slow corner), grid (supply pins of late cells left unconnected,
 mended in the flow at this commit but not run again) and structure (the
 AXI-Lite byte-offset inputs and response bit 0, now listed with reasons)
 fail. DRC, LVS, power and IR had not been judged when these figures were
-written, and the shift IR case and the project's own checks on the final
+written (power passed in func), and the shift IR case and the project's own checks on the final
 netlist have not run on route-6. The routed timing is far from the global
 route's: the clock nets, routed with no rule of their own, and the weak
 group gates read the capture clock up to 7 ns after the edge (see
