@@ -43,9 +43,12 @@ units in the spine, pins north and west.
 
 The flow figures come from one clean checkout: place-10 and cts-5 from commit
 fa59d12, whose stage inputs up to the clock tree are unchanged at this
-commit, and route-6 from this commit, resumed (`ROUTE_RESUME=1`) from the
+commit, and route-6 from commit 7c4c3aa, resumed (`ROUTE_RESUME=1`) from the
 global-route database of the same checkout after the post-route antenna
-repair stopped an earlier run of the stage. place-8, place-9, cts-1 and
+repair stopped an earlier run of the stage. This commit adds only the
+`global_connect` after fill to the flow since then, which has not been run.
+The sign-off figures are from `signoff run` in func on route-6, in
+progress when they were written. place-8, place-9, cts-1 and
 route-5 are earlier runs, recorded with the others in
 [runs/](runs/index.rst). Bench figures are from the RTL at the same commits,
 which has not changed since.
