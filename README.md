@@ -39,7 +39,7 @@ units in the spine, pins north and west.
 | setup and hold at global route | no negative slack | setup -0.550 ns slow, hold -0.106 ns slow, -0.075 ns fast | route-6 |
 | setup and hold, routed, flow extraction (func) | no negative slack | setup -7.391 ns slow (TNS -2,743), hold -1.031 ns slow, -0.656 ns fast | route-6 |
 | setup and hold, all modes, both corners, routed | no negative slack | func, from `signoff run` on route-6: setup -8.55 ns slow, -1.18 ns typical; hold -1.30 ns slow, -0.44 ns fast; recovery -1.68 ns slow (other modes in the run's report) | |
-| static IR drop, func and shift at 1.25 x power | 2% per rail | not judged: the sign-off run of route-6 had not reached power and IR when these figures were written | |
+| static IR drop, func and shift at 1.25 x power | 2% per rail | not judged: the sign-off run of route-6 had not reached IR when these figures were written | |
 
 The flow figures come from one clean checkout: place-10 and cts-5 from commit
 fa59d12, whose stage inputs up to the clock tree are unchanged at this
@@ -82,7 +82,7 @@ func at the slow corner), grid (supply pins of late cells left unconnected,
 mended in the flow at this commit but not run again) and structure (the
 AXI-Lite byte-offset inputs and response bit 0, now listed with reasons)
 fail. DRC, LVS, power and IR had not been judged when these figures were
-written (power passed in func), and the shift IR case and the project's own checks on the final
+written (power passed in func; LVS failed with Metal1 wires, at the core rails' positions, touching the banks' inner Metal1), and the shift IR case and the project's own checks on the final
 netlist have not run on route-6. The routed timing is far from the global
 route's: the clock nets, routed with no rule of their own, and the weak
 group gates read the capture clock up to 7 ns after the edge (see
