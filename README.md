@@ -81,8 +81,9 @@ pass, and so do routing, sdc, power and the constraint checks; antenna (446 nets
 func at the slow corner), grid (supply pins of late cells left unconnected,
 mended in the flow at this commit but not run again) and structure (the
 AXI-Lite byte-offset inputs and response bit 0, now listed with reasons)
-fail. DRC, LVS, power and IR had not been judged when these figures were
-written (power passed in func; LVS failed with Metal1 wires, at the core rails' positions, touching the banks' inner Metal1), and the shift IR case and the project's own checks on the final
+fail, and so does LVS: Metal1 wires at the core rails' positions touch the
+banks' inner Metal1 (805,352 faults). DRC and IR had not been judged when
+these figures were written, and the shift IR case and the project's own checks on the final
 netlist have not run on route-6. The routed timing is far from the global
 route's: the clock nets, routed with no rule of their own, and the weak
 group gates read the capture clock up to 7 ns after the edge (see
