@@ -40,8 +40,35 @@ proc stage_settings {} {
   }
 
   # wire parasitics before extraction
-  set_wire_rc -signal -layers {Metal2 Metal3}
-  set_wire_rc -clock -layers {Metal4 Metal5}
+  # The technology LEF's capacitance is about half of what extraction gives, so every
+  # estimate before route-7 read wires as too light: route-6 met setup at global route
+  # and missed it by 7.4 ns once extracted. The layer values below are a least-squares
+  # fit of route-6's extracted nets (scripts/rc_fit.py on its routed DEF and the sign-off
+  # run's typical SPEF, 48,805 nets, median error 9.7% on nets over 10 fF). Sign-off
+  # scales capacitance by 1.12 at the slow corner and 0.88 at the fast one, and so does
+  # the flow. Metal1 and TopMetal1 carry too little wire for a fit: their resistance is
+  # the LEF's sheet resistance over the minimum width, and their capacitance an estimate
+  # (the Metal2 fit for Metal1, half of it for the wide TopMetal1).
+  set fit {
+    Metal1 8.4375e-04 1.3474e-04
+    TopMetal1 1.2805e-05 0.6737e-04
+    Metal2 4.3774e-04 1.3474e-04
+    Metal3 4.4063e-04 1.7772e-04
+    Metal4 4.3893e-04 1.8062e-04
+    Metal5 4.3960e-04 2.0971e-04
+  }
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    foreach {layer r c} $fit {
+      set_layer_rc -corner $corner -layer $layer -resistance $r -capacitance [expr {$c * $scale}]
+    }
+    foreach via {Via1 Via2 Via3 Via4} {
+      set_layer_rc -corner $corner -via $via -resistance 2.0e-02
+    }
+    set_layer_rc -corner $corner -via TopVia1 -resistance 4.0e-03
+    # signals mostly on Metal2 and Metal3, clocks on Metal4 and Metal5
+    set_wire_rc -corner $corner -signal -resistance 4.39e-04 -capacitance [expr {1.56e-04 * $scale}]
+    set_wire_rc -corner $corner -clock -resistance 4.39e-04 -capacitance [expr {1.95e-04 * $scale}]
+  }
 
   # routing layers
   # Signals stay on Metal2 to Metal5. The global router takes Metal5 over a bank to be
@@ -55,6 +82,11 @@ proc stage_settings {} {
   set_global_routing_layer_adjustment Metal4-Metal5 0.15
   set_global_routing_layer_adjustment TopMetal1 1.0
 }
+
+# longest wire that repair leaves unbuffered, in um
+# Route-6's slowest paths crossed the die through single buffers on 1 to 2 mm nets.
+# The resizer's own optimum is over 3 mm, so the limit only breaks up the longest nets.
+set max_wire_length 1000
 
 # tracks
 proc make_block_tracks {} {
