@@ -147,6 +147,22 @@ foreach inst $banks {
   odb::dbObstruction_create $block $metal4 $x0 $y0 $x1 $y1
 }
 
+# rows end at the banks
+# The core grid's Metal1 rails follow the rows. Rows under a bank put those rails on the
+# bank's inner Metal1 (route-6: 805,352 LVS faults at the banks' edges), so the rows are
+# cut one micron around each bank, well inside the placement halo.
+cut_rows -halo_width_x 1.0 -halo_width_y 1.0
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  foreach inst $banks {
+    set box [$inst getBBox]
+    if {[$row_box xMin] < [$box xMax] && [$box xMin] < [$row_box xMax] &&
+        [$row_box yMin] < [$box yMax] && [$box yMin] < [$row_box yMax]} {
+      utl::error FLW 13 "row [$row getName] runs under [$inst getName]"
+    }
+  }
+}
+
 # macro legality
 set grid [$tech getManufacturingGrid]
 foreach inst $banks {
