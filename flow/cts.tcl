@@ -16,7 +16,7 @@ read_sdc $::env(SDC_FILE)
 # analysis is lifted for one repair pass, which buffers them like any other net.
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $max_wire_length
 channel_layout $block
 join_driver_fences $block
 isolate_channels $block
@@ -119,6 +119,40 @@ dict for {tree driver} $gates {
 settle_cells $block
 detailed_placement
 
+# drivers
+# An sg13g2_lgcp_1 gate or an sg13g2_mux2_2 root selector cannot drive the long nets
+# behind it: on route-6's extraction the group 1 gate drove 969 fF with a 6.1 ns slew,
+# and the core root selector 495 fF. Each gets an sg13g2_buf_16 beside it, which takes
+# over its loads and keeps the original net's name. The root selectors stay at the clock
+# pins on the west edge, and they and their drivers are fixed there.
+set drive_nets {}
+set root_drives {}
+foreach {label selector} {core_root clocks.core_root.selector reg_root clocks.reg_root.selector} {
+  set inst [$block findInst $selector]
+  if {$inst eq "NULL"} {
+    utl::error FLW 68 "root selector $selector not found"
+  }
+  lassign [$inst getLocation] x y
+  set net [get_nets -of_objects [get_pins -of_objects [get_cells $selector] -filter "direction == output"]]
+  set drive [insert_buffer -net $net -buffer_cell sg13g2_buf_16 \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name clock_drive_$label -net_name clock_drive_$label]
+  lappend root_drives [sta::sta_to_db_inst $drive] $inst
+}
+dict for {tree driver} $gates {
+  set gate_inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  lassign [$gate_inst getLocation] x y
+  set drive [insert_buffer -net [get_nets -of_objects $driver] -buffer_cell sg13g2_buf_16 \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name clock_drive_$tree -net_name clock_drive_$tree]
+  dict set drive_nets $tree [[[sta::sta_to_db_inst $drive] findITerm X] getNet]
+}
+settle_cells $block
+detailed_placement
+foreach inst $root_drives {
+  $inst setPlacementStatus FIRM
+}
+
 # channel mouths
 # Each tree enters a channel through one buffer at the channel's mouth, and the builder
 # makes the tree below it, so no clock wire crosses a bank. Cells outside the channels
@@ -129,7 +163,7 @@ detailed_placement
 set subtrees {}
 dict for {tree driver} $gates {
   set gate_inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-  set gate_net [[$gate_inst findITerm GCLK] getNet]
+  set gate_net [dict get $drive_nets $tree]
   set by_channel {}
   foreach iterm [$gate_net getITerms] {
     if {[$iterm isInputSignal]} {
@@ -138,7 +172,7 @@ dict for {tree driver} $gates {
   }
   set pairs [lsort -integer [lsearch -all -inline -not -exact [dict keys $by_channel] -1]]
   if {[llength $pairs] == 0} {
-    dict set subtrees $tree [list $driver]
+    dict set subtrees $tree [list [get_pins -of_objects [get_nets [$gate_net getName]] -filter "direction == output"]]
     continue
   }
 
@@ -191,7 +225,9 @@ detailed_placement
 # most 8 sinks. The nets are named, because the builder would otherwise balance the
 # bank branch against the register trees and take away its lead, and would buffer the
 # mouths' feeds again across the banks.
-set tree_nets {clk_core_root}
+# The root nets run from the selectors on the west edge to the gates near the middle, so
+# they get a tree of their own too.
+set tree_nets {clk_core_root clk_reg_root}
 dict for {tree roots} $subtrees {
   foreach root $roots {
     lappend tree_nets [[sta::sta_to_db_net [get_nets -of_objects $root]] getName]
@@ -348,7 +384,7 @@ read_sdc $::env(SDC_FILE)
 # repair with both corners
 # Delay cells are allowed for hold here only, where they take the place of chains of buffers.
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $max_wire_length
 repair_timing -setup -skip_pin_swap -repair_tns 100 -verbose
 unset_dont_use sg13g2_dlygate4sd3_1
 repair_timing -hold -hold_margin 0.03 -verbose
