@@ -46,7 +46,7 @@ stamp_scan = flow/setup.tcl flow/scan.tcl $(FLOW_BUILD)/2_floorplan.odb $(FLOW_B
 stamp_pdn = flow/setup.tcl flow/pdn.tcl $(FLOW_BUILD)/3_scan.odb
 stamp_place = flow/setup.tcl flow/channels.tcl flow/place.tcl flow/stitch.tcl $(FLOW_BUILD)/4_pdn.odb $(SDC_SOURCES)
 stamp_cts = flow/setup.tcl flow/channels.tcl flow/cts.tcl $(cts_input) $(SDC_SOURCES)
-stamp_route = flow/setup.tcl flow/channels.tcl flow/mouths.tcl flow/route.tcl $(FLOW_BUILD)/6_cts.odb $(SDC_SOURCES)
+stamp_route = flow/setup.tcl flow/channels.tcl flow/mouths.tcl flow/antennas.tcl flow/route.tcl $(FLOW_BUILD)/6_cts.odb $(SDC_SOURCES)
 stamp_gds = flow/gds.py $(FLOW_BUILD)/final.def
 stamp_views = flow/setup.tcl flow/views.tcl $(FLOW_BUILD)/final.odb $(wildcard constraints/*) /opt/signoff/sdc.tcl
 
@@ -152,3 +152,4 @@ self-tests:
 	bash scripts/four_state_sim.sh --self-test $(self_test_database)
 	DATABASE=$(self_test_database) SELF_TEST=1 openroad -exit -no_init scripts/shift_edges.tcl
 	DATABASE=$(self_test_database) SELF_TEST=1 openroad -exit -no_init scripts/clock_trees.tcl
+	bash scripts/mbist_netlist_sim.sh --self-test $(self_test_database)

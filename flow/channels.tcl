@@ -232,7 +232,7 @@ proc isolate_channels {block {cell sg13g2_buf_2}} {
     set mouth_count 0
     foreach inst [$block getInsts] {
       if {[regexp {^channel_(entry|exit)_[0-9]+_([0-9]+)$} [$inst getName] -> kind index]} {
-        set mouth_count [expr {max($mouth_count, $index + 1)}]
+        set mouth_count [expr {max($mouth_count, [scan $index %d] + 1)}]
       }
     }
   }
@@ -308,6 +308,8 @@ proc isolate_channels {block {cell sg13g2_buf_2}} {
 # A buffer that repair adds on a net driven inside a fence joins that fence, so legalization
 # keeps it in the channel instead of a gap between banks.
 proc join_driver_fences {block} {
+  global column_boxes
+  set reach [expr {round(10.0 * [$block getDbUnitsPerMicron])}]
   set joined 0
   set changed 1
   while {$changed} {
@@ -327,10 +329,27 @@ proc join_driver_fences {block} {
       if {$input eq "" || [llength [$inst getITerms]] > 4} {
         continue
       }
+      # Only a cell in or beside its driver's fence, or over a bank column, joins it.
+      # Buffers on long wires out of a channel stay free, or they would fill the channel.
+      set box [$inst getBBox]
+      set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+      set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+      set over_column 0
+      dict for {column column_box} $column_boxes {
+        lassign $column_box x0 y0 x1 y1
+        if {$cx > $x0 && $cx < $x1 && $cy > $y0 && $cy < $y1 && [channel_of $cx $cy] < 0} {
+          set over_column 1
+        }
+      }
       foreach iterm [$input getITerms] {
         if {[$iterm isOutputSignal]} {
           set group [[$iterm getInst] getGroup]
-          if {$group ne "NULL"} {
+          if {$group eq "NULL"} {
+            continue
+          }
+          set fence [lindex [[$group getRegion] getBoundaries] 0]
+          if {$over_column || ($cx > [$fence xMin] - $reach && $cx < [$fence xMax] + $reach &&
+              $cy > [$fence yMin] - $reach && $cy < [$fence yMax] + $reach)} {
             $group addInst $inst
             incr joined
             set changed 1

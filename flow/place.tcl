@@ -115,7 +115,7 @@ if {[info exists ::env(PLACE_GLOBAL_ONLY)] && $::env(PLACE_GLOBAL_ONLY)} {
 
 # repair and legalization
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $max_wire_length
 join_driver_fences $block
 isolate_channels $block
 set_placement_padding -global -left 0 -right 0

@@ -1,6 +1,7 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/channels.tcl
 source [file dirname [info script]]/mouths.tcl
+source [file dirname [info script]]/antennas.tcl
 # ROUTE_RESUME=1 starts again from the global-route database of an earlier run of this
 # stage, for changes after it.
 if {[info exists ::env(ROUTE_RESUME)]} {
@@ -58,6 +59,7 @@ proc reroute_after_repair {} {
   global block congestion
   estimate_parasitics -placement
   heal_channel_loops $block 0
+  place_antenna_diodes $block 300
   detailed_placement
   file delete $congestion
   global_route -congestion_iterations 20 -congestion_report_file $congestion -allow_congestion
@@ -71,6 +73,8 @@ if {![info exists ::env(ROUTE_RESUME)]} {
   # each signal one entry into each channel (mouths.tcl).
   estimate_parasitics -placement
   heal_channel_loops $block
+  # antenna diodes (antennas.tcl)
+  place_antenna_diodes $block 300
   detailed_placement
 
   # global route
@@ -88,7 +92,7 @@ if {![info exists ::env(ROUTE_RESUME)]} {
   # repair on global-route parasitics
   estimate_parasitics -global_routing
   write_timing_summary $reports/groute_before_repair.txt
-  repair_design
+  repair_design -max_wire_length $max_wire_length
   reroute_after_repair
   write_db $build/7_groute_design.odb
 
