@@ -42,16 +42,27 @@ else
 fi
 
 # combinational cells from the Liberty functions, sequential cells from tests/scan
+# Fill, decap and antenna cells have no function there and come out as empty modules
+# with their signal pins only, which is all a netlist written without supplies needs.
+rm -f "$work/cells.v"
 sequential=$(awk '/^ *cell *\(/ { name = $2 } /^ *(ff|latch) *\(/ { print name }' "$liberty" | tr -d '()"' | sort -u)
 yosys -q -p "read_liberty -ignore_miss_func $liberty; delete $(echo $sequential); write_verilog -noattr $work/cells.v" \
   2>&1 | grep -v "did not match any module"
+if [ ! -s "$work/cells.v" ]; then
+  echo "no cell models from $liberty"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
 
+# a failed compile must not leave the previous run's image behind
 echo "iverilog four_state_tb"
+rm -f "$work/four_state.vvp"
 iverilog -g2012 -DFUNCTIONAL -s four_state_tb -o "$work/four_state.vvp" \
   tests/four_state/four_state_tb.sv "${design[@]}" "$work/cells.v" tests/scan/sg13g2_*.v \
   "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   2>&1 | grep -v "sorry: constant selects" > "$work/compile.log"
-if [ ! -s "$work/four_state.vvp" ] || grep -q "error" "$work/compile.log"; then
+compiled=${PIPESTATUS[0]}
+if [ "$compiled" -ne 0 ] || [ ! -s "$work/four_state.vvp" ] || grep -q "error" "$work/compile.log"; then
   cat "$work/compile.log"
   echo "0 passed, 1 failed"
   exit 1

@@ -1,9 +1,14 @@
 #!/usr/bin/env bash
-# usage: [CHECKS_DIR=build/checks] scripts/mbist_netlist_sim.sh [NETLIST.v|DATABASE.odb]
+# usage: [CHECKS_DIR=build/checks] scripts/mbist_netlist_sim.sh [--self-test] [NETLIST.v|DATABASE.odb]
 set -u -o pipefail
 
 cd "$(dirname "$0")/.."
 
+self_test=0
+if [ "${1:-}" = "--self-test" ]; then
+  self_test=1
+  shift
+fi
 source_file=${1:-build/flow/synth.v}
 work=${CHECKS_DIR:-build/checks}/bist
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
@@ -33,15 +38,29 @@ if [[ $source_file == *.odb ]]; then
 fi
 
 # combinational cells from the Liberty functions, sequential cells from tests/scan
+# Fill, decap and antenna cells have no function there and come out as empty modules
+# with their signal pins only, which is all a netlist written without supplies needs.
+rm -f "$work/cells.v"
 sequential=$(awk '/^ *cell *\(/ { name = $2 } /^ *(ff|latch) *\(/ { print name }' "$liberty" | tr -d '()"' | sort -u)
 yosys -q -p "read_liberty -ignore_miss_func $liberty; delete $(echo $sequential); write_verilog -noattr $work/cells.v" \
   2>&1 | grep -v "did not match any module"
+if [ ! -s "$work/cells.v" ]; then
+  echo "no cell models from $liberty"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
 
 # all banks sound, then bank 9 with a stuck read bit
-for name in sound faulty; do
+runs=(sound faulty)
+if [ $self_test = 1 ]; then
+  runs+=(unexpected)
+fi
+for name in "${runs[@]}"; do
   defines=(-DFUNCTIONAL)
   if [ $name = faulty ]; then
     defines+=(-DFAULTY_BANK)
+  elif [ $name = unexpected ]; then
+    defines+=(-DFAULTY_BANK -DEXPECT_SOUND)
   fi
   echo "iverilog ${defines[*]} mbist_tb on $netlist"
   if ! iverilog -g2012 "${defines[@]}" -s mbist_tb -o "$work/$name.vvp" \
@@ -56,7 +75,18 @@ for name in sound faulty; do
   vvp -n "$work/$name.vvp" > "$work/$name.log" 2>&1
   grep -E "^(ID|BIST_STATUS)|FAIL" "$work/$name.log"
   echo "$name run took $((SECONDS - start)) s"
-  if grep -q "^CHECK bank 15" "$work/$name.log"; then
+  if [ $name = unexpected ]; then
+    # self-test: the faulty bank judged as sound must fail bank 9 and nothing else
+    misses=$(grep "^CHECK .* FAIL$" "$work/$name.log")
+    if grep -q "^CHECK bank 15" "$work/$name.log" && [ "$(echo "$misses" | grep -c .)" -eq 1 ] \
+        && echo "$misses" | grep -q "^CHECK bank 9 "; then
+      echo "self-test unexpected: bank 9 alone fails against the sound result, as expected"
+      passed=$((passed + 1))
+    else
+      echo "self-test unexpected: the faulty bank was not caught"
+      failed=$((failed + 1))
+    fi
+  elif grep -q "^CHECK bank 15" "$work/$name.log"; then
     passed=$((passed + $(grep -c "^CHECK .* PASS$" "$work/$name.log")))
     failed=$((failed + $(grep -c "^CHECK .* FAIL$" "$work/$name.log")))
   else

@@ -43,9 +43,17 @@ fi
 
 # Combinational models come from the Liberty functions. Sequential cells and clock gates
 # are left out there and taken from tests/scan, whose flops give Q a delay.
+# Fill, decap and antenna cells have no function there and come out as empty modules
+# with their signal pins only, which is all a netlist written without supplies needs.
+rm -f "$work/cells.v"
 sequential=$(awk '/^ *cell *\(/ { name = $2 } /^ *(ff|latch) *\(/ { print name }' "$liberty" | tr -d '()"' | sort -u)
 yosys -q -p "read_liberty -ignore_miss_func $liberty; delete $(echo $sequential); write_verilog -noattr $work/cells.v" \
   2>&1 | grep -v "did not match any module"
+if [ ! -s "$work/cells.v" ]; then
+  echo "no cell models from $liberty"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
 
 # bench data, and for the self-test the two broken netlists
 bench_options=(--chains "$listing" --out "$work")
