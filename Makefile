@@ -19,7 +19,7 @@ export FLOW_BUILD RTL_FILES LANES CHANNEL SDC_FILE
 STAMPS = $(FLOW_BUILD)/stamps
 LOGS = $(FLOW_BUILD)/logs
 
-.PHONY: synth floorplan scan pdn place cts route gds views final ci-place ci unit-tests bench signoff self-tests grid-drop FORCE
+.PHONY: synth floorplan scan pdn place cts route eco gds views final ci-place ci unit-tests bench signoff self-tests grid-drop FORCE
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -27,10 +27,11 @@ scan: $(FLOW_BUILD)/3_scan.odb
 pdn: $(FLOW_BUILD)/4_pdn.odb
 place: $(FLOW_BUILD)/5_place.odb $(FLOW_BUILD)/place.png
 cts: $(FLOW_BUILD)/6_cts.odb
-route: $(FLOW_BUILD)/final.odb
+route: $(FLOW_BUILD)/7_route.odb
+eco: $(FLOW_BUILD)/8_eco.odb
 gds: $(FLOW_BUILD)/final.gds
 views: $(FLOW_BUILD)/views/tbd_integrator.lef
-final: route gds views $(FLOW_BUILD)/final.png
+final: route eco gds views $(FLOW_BUILD)/final.png
 ci-place: $(FLOW_BUILD)/5_place_global.odb
 
 # static drop of the placed grid with the six taps as sources
@@ -47,6 +48,7 @@ stamp_pdn = flow/setup.tcl flow/pdn.tcl $(FLOW_BUILD)/3_scan.odb
 stamp_place = flow/setup.tcl flow/channels.tcl flow/place.tcl flow/stitch.tcl $(FLOW_BUILD)/4_pdn.odb $(SDC_SOURCES)
 stamp_cts = flow/setup.tcl flow/channels.tcl flow/cts.tcl $(cts_input) $(SDC_SOURCES)
 stamp_route = flow/setup.tcl flow/channels.tcl flow/mouths.tcl flow/antennas.tcl flow/route.tcl $(FLOW_BUILD)/6_cts.odb $(SDC_SOURCES)
+stamp_eco = flow/setup.tcl flow/eco.tcl $(FLOW_BUILD)/7_route.odb $(SDC_SOURCES)
 stamp_gds = flow/gds.py $(FLOW_BUILD)/final.def
 stamp_views = flow/setup.tcl flow/views.tcl $(FLOW_BUILD)/final.odb $(wildcard constraints/*) /opt/signoff/sdc.tcl
 
@@ -59,8 +61,9 @@ $(STAMPS)/pdn.sha256: $(FLOW_BUILD)/3_scan.odb
 $(STAMPS)/place.sha256: $(FLOW_BUILD)/4_pdn.odb
 $(STAMPS)/cts.sha256: $(cts_input)
 $(STAMPS)/route.sha256: $(FLOW_BUILD)/6_cts.odb
-$(STAMPS)/gds.sha256: $(FLOW_BUILD)/final.def
-$(STAMPS)/views.sha256: $(FLOW_BUILD)/final.odb
+$(STAMPS)/eco.sha256: $(FLOW_BUILD)/7_route.odb
+$(STAMPS)/gds.sha256: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/8_eco.odb
+$(STAMPS)/views.sha256: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/8_eco.odb
 
 $(STAMPS)/%.sha256: FORCE
 	@mkdir -p $(@D)
@@ -93,6 +96,11 @@ $(FLOW_BUILD)/6_cts.odb: $(STAMPS)/cts.sha256
 $(FLOW_BUILD)/7_route.odb $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def &: $(STAMPS)/route.sha256
 	$(OPENROAD) -log $(LOGS)/7_route.log flow/route.tcl
 
+# The change on the routed database rewrites final.odb and final.def, which the route
+# stage wrote first.
+$(FLOW_BUILD)/8_eco.odb: $(STAMPS)/eco.sha256
+	$(OPENROAD) -log $(LOGS)/8_eco.log flow/eco.tcl
+
 $(FLOW_BUILD)/final.gds: $(STAMPS)/gds.sha256
 	@mkdir -p $(LOGS)
 	$(PYTHON_EXE) flow/gds.py $(FLOW_BUILD)/final.def $@ > $(LOGS)/8_gds.log 2>&1 || { tail -5 $(LOGS)/8_gds.log; exit 1; }
@@ -111,7 +119,7 @@ $(FLOW_BUILD)/%.png: $(FLOW_BUILD)/5_%.odb flow/layout_dump.py flow/layout_pictu
 	openroad -python -exit -no_init flow/layout_dump.py $< $(FLOW_BUILD)/$*.boxes > $(LOGS)/$*_picture.log 2>&1
 	klayout -zz -r flow/layout_picture.py -rd boxes=$(FLOW_BUILD)/$*.boxes -rd picture=$@ -rd width=900 -rd height=610
 
-$(FLOW_BUILD)/final.png: $(FLOW_BUILD)/final.odb flow/layout_dump.py flow/layout_picture.py
+$(FLOW_BUILD)/final.png: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/8_eco.odb flow/layout_dump.py flow/layout_picture.py
 	openroad -python -exit -no_init flow/layout_dump.py $< $(FLOW_BUILD)/final.boxes > $(LOGS)/final_picture.log 2>&1
 	klayout -zz -r flow/layout_picture.py -rd boxes=$(FLOW_BUILD)/final.boxes -rd picture=$@ -rd width=900 -rd height=610
 

@@ -311,15 +311,15 @@ proc pin_edge_overflow {block report limit {other_limit 0}} {
     if {$direction eq "Vertical" && $capacity == 0 && $overflow == 1 && $near} {
       incr allowed
     } else {
-      incr other
+      incr other $overflow
     }
   }
   if {$parsed != $entries} {
     utl::error FLW 98 "parsed $parsed of $entries entries in $report"
   }
   if {$other > $other_limit || $allowed > $limit} {
-    utl::error FLW 70 "global route overflows, see $report: $other overflowing gcells away from a bank pin edge (at most $other_limit), $allowed at one (at most $limit)"
+    utl::error FLW 70 "global route overflows, see $report: $other units away from a bank pin edge (at most $other_limit), $allowed single units at one (at most $limit)"
   }
-  utl::info FLW 99 "global route: $allowed single overflows at bank pin edges (at most $limit), $other elsewhere (at most $other_limit)"
+  utl::info FLW 99 "global route: $allowed single overflows at bank pin edges (at most $limit), $other units elsewhere (at most $other_limit)"
   return $allowed
 }
