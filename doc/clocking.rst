@@ -25,7 +25,14 @@ bank        ``clocks.bank_gate.latch_gate``         32   ``A_CLK`` and ``A_BIST_
 
 The core root mux also clocks the two-bit phase counter and the core reset
 synchronizer, and the register root mux the register reset synchronizer.
-These six flops sit next to the muxes and are left on the root nets.
+These six flops sit next to the muxes. Both root nets get a tree of their own
+from the west edge to the gates near the middle of the die.
+
+Each root mux and each gate drives a single ``sg13g2_buf_16`` placed beside
+it, which takes over all its loads. Neither ``sg13g2_mux2_2`` nor
+``sg13g2_lgcp_1`` can drive the long nets behind it. In route-6, which had no
+such drivers, the group 1 gate drove 969 fF with a 6.1 ns slew on the
+extracted parasitics, and its tree ended over 9 ns after the clock edge.
 
 Each gate is moved before the trees are built to the centroid of its own
 sinks, held at least 20 um inside the spine between the bank columns. A tree
@@ -80,6 +87,26 @@ banks' hold is smaller too.
 
 Results
 -------
+
+The figures of run cts-6 below are from ``flow/cts.tcl`` at the end of the tree
+stage, on placement parasitics with the fitted wire resistance and capacitance
+of the floorplan document. The trees are about 0.8 ns shorter than those of
+cts-5, because the gates no longer drive their trunks themselves.
+
+=======  ===============  ==========  ===============  ==========
+Tree     Insertion, slow  Skew, slow  Insertion, fast  Skew, fast
+=======  ===============  ==========  ===============  ==========
+core0    3.412 ns         0.363 ns    1.450 ns         0.180 ns
+core1    3.475 ns         0.338 ns    1.472 ns         0.185 ns
+core2    3.473 ns         0.355 ns    1.481 ns         0.163 ns
+core3    3.457 ns         0.292 ns    1.474 ns         0.149 ns
+reg      3.513 ns         0.399 ns    1.527 ns         0.166 ns
+bank     2.366 ns         0.099 ns    1.062 ns         0.024 ns
+=======  ===============  ==========  ===============  ==========
+
+The bank lead over the 816 channel registers is 1.141 ns at the slow corner and
+0.458 ns at the fast corner. Setup after the tree's repair is +0.028 ns at the
+slow corner and hold +0.025 ns at the fast corner.
 
 Since cts-4 every tree enters a channel through a ``sg13g2_buf_16`` at the channel's
 mouth and reaches its other sinks through one in the spine, with a tree built below

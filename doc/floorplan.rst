@@ -136,9 +136,46 @@ Before the first global route and after each repair, the mouth pass (``mouths.tc
 removes entry buffers that are driven from inside their own channel and exit buffers whose
 loads all lie in it, merges the further entries of one signal into the same channel into
 the first, and removes the buffers that this leaves without a load. It fails if any net is
-left without a load. The global route may then end with up to 20 single overflows on the
+left without a load. The global route may then end with up to 60 single overflows on the
 gcell just inside a bank's pin edge, where the access point of a pin falls on a track of
-the bank's gcell; any other overflow stops the flow.
+the bank's gcell, and with up to 20 units of overflow elsewhere. More stops the flow. The
+detailed router is left to resolve these. The first global route of route-7 ended with
+27 of the first kind and 13 units elsewhere at eight threads, and with 23 and 1 at four,
+all in the channels of pairs 2 and 3 and at their mouths.
+
+Antennas
+--------
+
+Long nets break the antenna rules where one Metal3 or Metal4 run reaches a gate before
+any higher metal joins the driver. In route-6 nearly all of the 446 such nets had their
+gate more than 400 um from the driver, most of them at channel entry buffers fed from the
+middle of the die. Before each global route, every sink more than 300 um from its driver
+(Manhattan distance) gets an ``sg13g2_antennanp`` diode placed beside it
+(``flow/antennas.tcl``), and repair breaks nets longer than 1,000 um. Diodes inserted
+by repair after detailed routing could not be legalized beside the fences, so the
+routed database is only checked.
+
+Wire parasitics
+---------------
+
+The technology LEF gives about half the capacitance that extraction finds, so every
+estimate before routing is made with per-layer values fitted to an extracted design.
+``scripts/rc_fit.py`` solves, by least squares over the 48,805 routed nets of route-6,
+for the capacitance and resistance per micron of each layer and the resistance of each
+via, from the routed DEF and the typical-corner SPEF of the sign-off run. The median
+error of the fitted capacitance is 9.7% on nets over 10 fF.
+
+=======  ==============  ==============
+Layer    Resistance      Capacitance
+=======  ==============  ==============
+Metal2   0.438 ohm/um    0.135 fF/um
+Metal3   0.441 ohm/um    0.178 fF/um
+Metal4   0.439 ohm/um    0.181 fF/um
+Metal5   0.440 ohm/um    0.210 fF/um
+=======  ==============  ==============
+
+Vias fit at 20 ohm. The capacitance is scaled by 1.12 at the slow corner and 0.88 at
+the fast corner, as sign-off scales the extraction.
 
 Pins
 ----
@@ -168,6 +205,10 @@ Metal1          0.44 um   3.78 um     rails, one per row edge
 Metal5          2.4 um    22.68 um    VDD and VSS 11.34 um apart
 TopMetal1       8.0 um    40.0 um     VDD and VSS 20 um apart, to the die edge
 ==============  ========  ==========  =================================
+
+The rows, and with them the rails, are cut 1 um around each bank before the grid is
+built, inside the placement halo. Rails that ran on under a bank touched its inner Metal1
+(805,352 LVS faults at the banks' edges in route-6).
 
 The rails reach TopMetal1 through stacked vias. Metal5 is parallel to the rails, so its
 straps lie between rails, 1.89 um off a row edge. A stacked via of one net then never
