@@ -66,7 +66,6 @@ proc reroute_after_repair {} {
   global block congestion overflow_limits
   estimate_parasitics -placement
   heal_channel_loops $block 0
-  place_antenna_diodes $block 300
   detailed_placement
   file delete $congestion
   global_route -congestion_iterations 20 -congestion_report_file $congestion -allow_congestion
@@ -81,6 +80,8 @@ if {![info exists ::env(ROUTE_RESUME)]} {
   estimate_parasitics -placement
   heal_channel_loops $block
   # antenna diodes (antennas.tcl)
+  # Only ahead of the first global route: a second round after repair on route-7 left a
+  # diode that the legalizer could not place in its full channel (DPL-0017).
   place_antenna_diodes $block 300
   detailed_placement
 
