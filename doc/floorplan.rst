@@ -139,9 +139,8 @@ the first, and removes the buffers that this leaves without a load. It fails if 
 left without a load. The global route may then end with up to 60 single overflows on the
 gcell just inside a bank's pin edge, where the access point of a pin falls on a track of
 the bank's gcell, and with up to 20 units of overflow elsewhere. More stops the flow. The
-detailed router is left to resolve these. The first global route of route-7 ended with
-27 of the first kind and 13 units elsewhere at eight threads, and with 23 and 1 at four,
-all in the channels of pairs 2 and 3 and at their mouths.
+detailed router is left to resolve these. The first global route of cts-6 ends with 22 of
+the first kind and none elsewhere.
 
 Antennas
 --------
@@ -149,11 +148,14 @@ Antennas
 Long nets break the antenna rules where one Metal3 or Metal4 run reaches a gate before
 any higher metal joins the driver. In route-6 nearly all of the 446 such nets had their
 gate more than 400 um from the driver, most of them at channel entry buffers fed from the
-middle of the die. Before each global route, every sink more than 300 um from its driver
-(Manhattan distance) gets an ``sg13g2_antennanp`` diode placed beside it
-(``flow/antennas.tcl``), and repair breaks nets longer than 1,000 um. Diodes inserted
-by repair after detailed routing could not be legalized beside the fences, so the
-routed database is only checked.
+middle of the die. Repair breaks nets longer than 1,000 um. Diodes are not inserted.
+Diodes inserted by repair after detailed routing could not be legalized beside the
+fences (route-5). A diode placed before global routing beside every sink more than
+300 um from its driver (4,237 diodes on cts-6) raised the overflow of the first global
+route from 22 units, all at pin edges, to between 24 and 95 units in the channels of
+pairs 2 and 3 and at their mouths, with a different result at four and at eight threads,
+and left a diode that the legalizer could not place after repair (DPL-0017). The routed
+database is only checked.
 
 Wire parasitics
 ---------------

@@ -1,7 +1,9 @@
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/channels.tcl
 load_block $build/7_route.odb
 
 set block [ord::get_db_block]
+channel_layout $block
 set reports $build/reports
 set eco_dir $build/eco
 file mkdir $reports $eco_dir
@@ -69,6 +71,8 @@ repair_timing -hold -hold_margin 0.02 -verbose
 set_dont_use sg13g2_dlygate4sd3_1
 
 # legalize only new and resized cells
+# New buffers at Steiner points over a bank or in a channel are first moved out of the
+# bank columns or into the channel's fence, as after every repair in the flow.
 set unchanged {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -78,6 +82,7 @@ foreach inst [$block getInsts] {
     lappend unchanged $inst
   }
 }
+settle_cells $block
 detailed_placement
 foreach inst $unchanged {
   $inst setPlacementStatus PLACED

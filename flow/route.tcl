@@ -1,7 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/channels.tcl
 source [file dirname [info script]]/mouths.tcl
-source [file dirname [info script]]/antennas.tcl
 # ROUTE_RESUME=1 starts again from the global-route database of an earlier run of this
 # stage, for changes after it.
 if {[info exists ::env(ROUTE_RESUME)]} {
@@ -57,9 +56,8 @@ proc report_paths {prefix} {
 # legalization and a new global route from scratch.
 # overflow that the detailed router is left to resolve
 # Single units of vertical overflow at a bank's pin edge (pin_edge_overflow in mouths.tcl),
-# and a few units elsewhere. The first global route of the same database ended with 23
-# and 1 at four threads and with 27 and 13 at eight, all within the channels of pairs 2
-# and 3 and their mouths, where route-6 had three and detailed-routed with no violation.
+# and a few units elsewhere. The first global route of cts-6 ends with 22 at pin edges and
+# none elsewhere, where route-6 had three and detailed-routed with no violation.
 set overflow_limits {60 20}
 
 proc reroute_after_repair {} {
@@ -79,10 +77,6 @@ if {![info exists ::env(ROUTE_RESUME)]} {
   # each signal one entry into each channel (mouths.tcl).
   estimate_parasitics -placement
   heal_channel_loops $block
-  # antenna diodes (antennas.tcl)
-  # Only ahead of the first global route: a second round after repair on route-7 left a
-  # diode that the legalizer could not place in its full channel (DPL-0017).
-  place_antenna_diodes $block 300
   detailed_placement
 
   # global route
