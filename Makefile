@@ -16,6 +16,9 @@ PYTHON_EXE ?= python3
 export TMPDIR := /tmp
 export FLOW_BUILD RTL_FILES LANES CHANNEL SDC_FILE
 
+# change stage on the routed database, with ECO=1
+eco_stage = $(if $(ECO),$(FLOW_BUILD)/8_eco.odb)
+
 STAMPS = $(FLOW_BUILD)/stamps
 LOGS = $(FLOW_BUILD)/logs
 
@@ -31,7 +34,7 @@ route: $(FLOW_BUILD)/7_route.odb
 eco: $(FLOW_BUILD)/8_eco.odb
 gds: $(FLOW_BUILD)/final.gds
 views: $(FLOW_BUILD)/views/tbd_integrator.lef
-final: route eco gds views $(FLOW_BUILD)/final.png
+final: route $(eco_stage) gds views $(FLOW_BUILD)/final.png
 ci-place: $(FLOW_BUILD)/5_place_global.odb
 
 # static drop of the placed grid with the six taps as sources
@@ -62,8 +65,8 @@ $(STAMPS)/place.sha256: $(FLOW_BUILD)/4_pdn.odb
 $(STAMPS)/cts.sha256: $(cts_input)
 $(STAMPS)/route.sha256: $(FLOW_BUILD)/6_cts.odb
 $(STAMPS)/eco.sha256: $(FLOW_BUILD)/7_route.odb
-$(STAMPS)/gds.sha256: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/8_eco.odb
-$(STAMPS)/views.sha256: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/8_eco.odb
+$(STAMPS)/gds.sha256: $(FLOW_BUILD)/final.def $(eco_stage)
+$(STAMPS)/views.sha256: $(FLOW_BUILD)/final.odb $(eco_stage)
 
 $(STAMPS)/%.sha256: FORCE
 	@mkdir -p $(@D)
@@ -97,7 +100,7 @@ $(FLOW_BUILD)/7_route.odb $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def &: $(S
 	$(OPENROAD) -log $(LOGS)/7_route.log flow/route.tcl
 
 # The change on the routed database rewrites final.odb and final.def, which the route
-# stage wrote first.
+# stage wrote first. It joins the chain with ECO=1.
 $(FLOW_BUILD)/8_eco.odb: $(STAMPS)/eco.sha256
 	$(OPENROAD) -log $(LOGS)/8_eco.log flow/eco.tcl
 
@@ -119,7 +122,7 @@ $(FLOW_BUILD)/%.png: $(FLOW_BUILD)/5_%.odb flow/layout_dump.py flow/layout_pictu
 	openroad -python -exit -no_init flow/layout_dump.py $< $(FLOW_BUILD)/$*.boxes > $(LOGS)/$*_picture.log 2>&1
 	klayout -zz -r flow/layout_picture.py -rd boxes=$(FLOW_BUILD)/$*.boxes -rd picture=$@ -rd width=900 -rd height=610
 
-$(FLOW_BUILD)/final.png: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/8_eco.odb flow/layout_dump.py flow/layout_picture.py
+$(FLOW_BUILD)/final.png: $(FLOW_BUILD)/final.odb $(eco_stage) flow/layout_dump.py flow/layout_picture.py
 	openroad -python -exit -no_init flow/layout_dump.py $< $(FLOW_BUILD)/final.boxes > $(LOGS)/final_picture.log 2>&1
 	klayout -zz -r flow/layout_picture.py -rd boxes=$(FLOW_BUILD)/final.boxes -rd picture=$@ -rd width=900 -rd height=610
 

@@ -96,17 +96,17 @@ cts-5, because the gates no longer drive their trunks themselves.
 =======  ===============  ==========  ===============  ==========
 Tree     Insertion, slow  Skew, slow  Insertion, fast  Skew, fast
 =======  ===============  ==========  ===============  ==========
-core0    3.412 ns         0.363 ns    1.450 ns         0.180 ns
-core1    3.475 ns         0.338 ns    1.472 ns         0.185 ns
-core2    3.473 ns         0.355 ns    1.481 ns         0.163 ns
-core3    3.457 ns         0.292 ns    1.474 ns         0.149 ns
-reg      3.513 ns         0.399 ns    1.527 ns         0.166 ns
-bank     2.366 ns         0.099 ns    1.062 ns         0.024 ns
+core0    3.380 ns         0.388 ns    1.440 ns         0.176 ns
+core1    3.372 ns         0.298 ns    1.429 ns         0.166 ns
+core2    3.409 ns         0.432 ns    1.442 ns         0.201 ns
+core3    3.400 ns         0.339 ns    1.446 ns         0.171 ns
+reg      3.492 ns         0.435 ns    1.519 ns         0.187 ns
+bank     2.366 ns         0.091 ns    1.064 ns         0.020 ns
 =======  ===============  ==========  ===============  ==========
 
-The bank lead over the 816 channel registers is 1.141 ns at the slow corner and
-0.458 ns at the fast corner. Setup after the tree's repair is +0.028 ns at the
-slow corner and hold +0.025 ns at the fast corner.
+The bank lead over the 816 channel registers is 1.100 ns at the slow corner and
+0.436 ns at the fast corner. Setup after the tree's repair is +0.024 ns at the
+slow corner and hold +0.022 ns at the fast corner.
 
 Since cts-4 every tree enters a channel through a ``sg13g2_buf_16`` at the channel's
 mouth and reaches its other sinks through one in the spine, with a tree built below
