@@ -2,11 +2,13 @@ source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/channels.tcl
 source [file dirname [info script]]/mouths.tcl
 # ROUTE_RESUME=1 starts again from the global-route database of an earlier run of this
-# stage, for changes after it.
-if {[info exists ::env(ROUTE_RESUME)]} {
-  load_block $build/7_groute.odb
-} else {
-  load_block $build/6_cts.odb
+# stage, and ROUTE_RESUME=design from its database after repair_design, for changes after
+# them.
+set resume [expr {[info exists ::env(ROUTE_RESUME)] ? $::env(ROUTE_RESUME) : ""}]
+switch $resume {
+  "" { load_block $build/6_cts.odb }
+  design { load_block $build/7_groute_design.odb }
+  default { load_block $build/7_groute.odb }
 }
 
 set block [ord::get_db_block]
@@ -71,7 +73,7 @@ proc reroute_after_repair {} {
 }
 
 set congestion $reports/route_congestion.rpt
-if {![info exists ::env(ROUTE_RESUME)]} {
+if {$resume eq ""} {
   # channel loops
   # Take back into its channel every net that leaves a channel only to come back, and give
   # each signal one entry into each channel (mouths.tcl).
@@ -97,11 +99,20 @@ if {![info exists ::env(ROUTE_RESUME)]} {
   repair_design -max_wire_length $max_wire_length
   reroute_after_repair
   write_db $build/7_groute_design.odb
-
+}
+if {$resume eq "design"} {
+  file delete $congestion
+  global_route -congestion_iterations 20 -congestion_report_file $congestion -verbose -allow_congestion
+  pin_edge_overflow $block $congestion {*}$overflow_limits
+}
+if {$resume in {"" design}} {
+  # Hold repair is bounded to 2% more cells. On route-7 it worked for 35 minutes on 3,399
+  # endpoints that the trees' drift on global-route parasitics had made late, without
+  # converging, and the rest is left to the change stage on extracted parasitics.
   estimate_parasitics -global_routing
   repair_timing -setup -skip_pin_swap -repair_tns 100 -verbose
   unset_dont_use sg13g2_dlygate4sd3_1
-  repair_timing -hold -hold_margin 0.03 -verbose
+  repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2 -verbose
   set_dont_use sg13g2_dlygate4sd3_1
   reroute_after_repair
   write_db $build/7_groute_timing.odb

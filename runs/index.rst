@@ -147,6 +147,33 @@ Area is standard-cell area without the banks.
      - 3
      - 0
      - n/a
+   * - place-11
+     - as place-10, fitted wire RC, rows cut at the banks, clean checkout
+     - detailed placement, setup repair
+     - -0.014
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - cts-6
+     - as place-11, buffer drivers at the gates and root selectors
+     - clock tree, setup and hold repair
+     - +0.024
+     - 0.0
+     - +0.022 (fast)
+     - n/a
+     - n/a
+     - n/a
+   * - route-7
+     - as place-11
+     - global route, setup repair; hold repair unfinished
+     - -2.994
+     - n/a
+     - 3,399 endpoints
+     - 23
+     - n/a
+     - n/a
 
 Records
 -------
@@ -159,3 +186,5 @@ Records
    cts-1
    route-1
    route-5
+   route-6-checks
+   route-7

@@ -1,0 +1,151 @@
+Fitted wire parasitics and the clock drivers
+============================================
+
+Route-6 met setup at global route (-0.550 ns after repair) and missed it by 7.4 ns on
+the flow's extraction, and by 8.55 ns in the sign-off run. Place-11, cts-6 and the
+route-7 attempts below take the flow from a clean checkout (``make signoff``) with the
+changes that this gap called for.
+
+Causes in route-6
+-----------------
+
+Two faults made up most of the gap.
+
+- Every estimate before extraction used the technology LEF's capacitance, about half
+  of what extraction gives. A buffer that drove 99 fF at global route drove 449 fF
+  extracted, and repair at placement and global route left single ``sg13g2_buf_1``
+  cells on 1 to 2 mm nets.
+- The ``sg13g2_lgcp_1`` group gates and the ``sg13g2_mux2_2`` root selector drove
+  their trunks themselves. The group 1 gate drove 969 fF with a 6.1 ns slew, and the
+  core trees ended 7.7 to 9.4 ns after the clock edge at the slow corner, against
+  4.2 ns on placement parasitics.
+
+Route-6 also had 805,352 LVS faults where the core rails ran under the banks, and
+386,564 supply pins of late cells on no net.
+
+Changes
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - file
+   * - per-layer resistance and capacitance fitted by least squares to route-6's
+       extraction (48,805 nets, median error 9.7% on nets over 10 fF), scaled 1.12
+       and 0.88 at the slow and fast corners as sign-off scales them
+     - ``scripts/rc_fit.py``, ``flow/setup.tcl``
+   * - an ``sg13g2_buf_16`` beside every clock gate and root selector; a tree on
+       each root net
+     - ``flow/cts.tcl``
+   * - rows cut 1 um around each bank before the grid
+     - ``flow/floorplan.tcl``
+   * - repair breaks nets over 1,000 um; repair buffers join a channel fence only
+       in or beside it
+     - ``flow/setup.tcl``, ``flow/channels.tcl``
+   * - ``global_connect`` after fill
+     - ``flow/route.tcl``
+
+Placement and tree
+------------------
+
+Place-11 (clean checkout of commit ec2531e) ends at -0.014 ns of setup at the slow
+corner with ideal clocks. Cts-6 ends at +0.024 ns of setup at the slow corner and
++0.022 ns of hold at the fast corner, with the core trees at 3.37 to 3.41 ns and the
+register tree at 3.49 ns (slow, placement parasitics, ``cts_trees.txt``).
+
+Antenna diodes before global route
+----------------------------------
+
+A diode beside every sink more than 300 um from its driver was tried first (4,237 to
+4,270 diodes). The first global route of the same tree database then overflowed as
+follows. Without diodes it gave 22 units at pin edges and none elsewhere at four
+and eight threads. The diodes were dropped (commit 7b1d574).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - diodes
+     - threads
+     - overflow at bank pin edges
+     - overflow elsewhere
+   * - trial on cts-6 (main build)
+     - 4,237
+     - 4
+     - 23
+     - 1
+   * - clean checkout, first attempt
+     - 4,237
+     - 8
+     - 27
+     - 13
+   * - clean checkout, second attempt
+     - 4,270
+     - 8
+     - 56
+     - 39
+   * - trial on cts-6, 20 iterations
+     - none
+     - 4 and 8
+     - 22
+     - 0
+
+With the diodes, repair after global route also left a diode that the legalizer could
+not place (DPL-0017).
+
+Route-7
+-------
+
+The route stage of the clean checkout, restarted at commit 7b1d574 with the earlier
+stages' outputs unchanged, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup, slow
+     - hold, slow
+     - overflow
+   * - first global route, before repair
+     - -7.645 ns (TNS -3,065)
+     - -1.239 ns
+     - 18 at pin edges, 4 elsewhere
+   * - after repair_design and a new global route
+     - -4.915 ns
+     - -1.144 ns
+     - 23 at pin edges
+   * - after setup repair
+     - -2.994 ns
+     - 3,399 endpoints late
+     -
+
+The worst path before repair ran through an ``sg13g2_nand3_1`` that the global
+route left with 544 fF (7.3 ns slew), a net that placement had estimated short. On
+global-route parasitics the trees moved apart: the means at the slow corner, from the
+database after repair_design, were
+
+======  ========  ========  ========
+Tree    Mean      Earliest  Latest
+======  ========  ========  ========
+core0   4.159 ns  3.676 ns  4.574 ns
+core1   3.918 ns  3.631 ns  4.156 ns
+core2   5.207 ns  4.718 ns  5.643 ns
+core3   4.115 ns  3.858 ns  4.738 ns
+reg     4.208 ns  3.940 ns  4.519 ns
+bank    3.370 ns  3.049 ns  3.796 ns
+======  ========  ========  ========
+
+against 3.37 to 3.49 ns on placement parasitics. The drivers' trunks to the channel
+mouths run through the congested mouths, and the global route lengthens them: the
+core2 driver carries 888 fF. Hold repair then worked on 3,399 endpoints, from a TNS
+of -1,057 ns to -703 ns after 650 iterations in 35 minutes, and had not ended when
+these figures were written.
+
+Open
+----
+
+- The trees must be balanced again on global-route parasitics, or their trunks routed
+  ahead of the signals on reserved tracks, before hold repair at global route.
+- Route-7 had not reached detailed routing when these figures were written, so
+  antennas, DRC, LVS, IR and the sign-off run on it are still to come.

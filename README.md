@@ -93,7 +93,6 @@ late when clear arcs are timed (cts-1). The design is not signed off; open
 items stand in `signoff/pending`.
 
 ## Tools
-## Tools
 
 The project needs the sign-off command `signoff` on the PATH, Yosys with
 `read_slang`, OpenROAD, Verilator 5, Icarus Verilog, KLayout and Python 3,
@@ -107,7 +106,8 @@ and the IHP SG13G2 PDK under `$PDK_ROOT`.
 | `make bench` | the eleven testbench runs in Verilator |
 | `make unit-tests` | unit tests of the ring buffer, lanes, peak detection and BIST |
 | `make place` | synthesis, floorplan, scan replacement, grid and placement |
-| `make final` | placement, clock tree, routing, GDS and the hand-off views |
+| `make final` | placement, clock tree, routing, GDS and the hand-off views (with `ECO=1`, the change stage `flow/eco.tcl` on the routed database before GDS) |
+| `make eco` | the change stage alone: repair on the extracted routed database, legalization of new cells, routing of their nets |
 | `make signoff` | `make final`, then `signoff run` in both IR cases and the checks on the final netlist (scan shift, four-state reset, shift edges, BIST, clock trees) |
 | `make self-tests` | the final-netlist checks on bad inputs, on the clock-tree database |
 
