@@ -58,9 +58,11 @@ proc report_paths {prefix} {
 # legalization and a new global route from scratch.
 # overflow that the detailed router is left to resolve
 # Single units of vertical overflow at a bank's pin edge (pin_edge_overflow in mouths.tcl),
-# and a few units elsewhere. The first global route of cts-6 ends with 22 at pin edges and
-# none elsewhere, where route-6 had three and detailed-routed with no violation.
-set overflow_limits {60 20}
+# and a few units elsewhere. On cts-6 the global routes of one database gave 22 to 56 at
+# pin edges and 0 to 39 elsewhere, all in the channels of pairs 2 and 3 and at their
+# mouths, changing from run to run. Route-6 had three and detailed-routed with no
+# violation; whether the detailed router resolves this many is judged by its own count.
+set overflow_limits {80 40}
 
 proc reroute_after_repair {} {
   global block congestion overflow_limits
