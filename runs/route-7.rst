@@ -119,6 +119,14 @@ stages' outputs unchanged, gave:
      - -2.994 ns
      - 3,399 endpoints late
      -
+   * - resumed after repair_design: new global route
+     -
+     -
+     - 25 at pin edges, 1 elsewhere
+   * - resumed: after setup and hold repair
+     - -3.065 ns
+     - +0.030 ns (969 endpoints repaired)
+     - 47 at pin edges, 28 elsewhere
 
 The worst path before repair ran through an ``sg13g2_nand3_1`` that the global
 route left with 544 fF (7.3 ns slew), a net that placement had estimated short. On
@@ -139,13 +147,24 @@ bank    3.370 ns  3.049 ns  3.796 ns
 against 3.37 to 3.49 ns on placement parasitics. The drivers' trunks to the channel
 mouths run through the congested mouths, and the global route lengthens them: the
 core2 driver carries 888 fF. Hold repair then worked on 3,399 endpoints, from a TNS
-of -1,057 ns to -703 ns after 650 iterations in 35 minutes, and had not ended when
-these figures were written.
+of -1,057 ns to -703 ns after 650 iterations in 35 minutes, and was stopped.
+
+The stage was resumed from its database after repair_design (``ROUTE_RESUME=design``,
+commit 69f0ef0), with hold repair bounded to 2% more cells. The fresh global route
+of the same database found 969 hold endpoints instead of 3,399, and hold repair met
+them with the 0.03 ns margin. Setup stayed at -3.065 ns (``peaks.beat_peak_q``). The
+global route after that repair overflowed by 47 units at pin edges and 28 elsewhere,
+over the limits of that commit (60 and 20), and the stage stopped. A third attempt,
+resumed the same way with limits of 80 and 40 and followed by ``make signoff``, was
+running when this record was written.
 
 Open
 ----
 
 - The trees must be balanced again on global-route parasitics, or their trunks routed
   ahead of the signals on reserved tracks, before hold repair at global route.
+- The global route's overflow in the channels of pairs 2 and 3 changes from run to run
+  of the same database (18 to 75 units), so a limit on it passes or stops the stage by
+  chance. The mouths of those channels need more room or fewer crossings.
 - Route-7 had not reached detailed routing when these figures were written, so
   antennas, DRC, LVS, IR and the sign-off run on it are still to come.

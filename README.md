@@ -25,33 +25,39 @@ units in the spine, pins north and west.
 | lanes | 4 to 8 | 4 | bench workload |
 | spoke cycles over 4096/lanes | at most 32 | 23 (1,047 cycles a spoke) | bench workload |
 | video beat to score beat | at most 11 cycles | 11 | bench workload |
-| cells | about 31,000 | 35,411 after synthesis (banks excluded) | place-8 |
-| core outline | (cell area + 2.40 mm2) / 0.53 at 1.5:1 | 2,897.3 x 1,931.6 um (die 2,917.4 x 1,954.3 um) | place-10 |
-| setup at the slow corner, placed | WNS no worse than -0.43 ns | +0.012 ns (ideal clocks) | place-10 |
-| setup and hold after the clock tree | no negative slack | setup +0.036 ns slow, hold +0.028 ns fast (placement parasitics) | cts-5 |
-| clk_reg tree against clk_core trees | within 0.15 ns | 4.329 against 4.221 to 4.262 ns slow, mean (placement parasitics) | cts-5 |
+| cells | about 31,000 | 35,508 after synthesis, the 16 banks included | place-11 |
+| core outline | (cell area + 2.40 mm2) / 0.53 at 1.5:1 | 2,897.3 x 1,931.6 um (die 2,917.4 x 1,954.3 um) | place-11 |
+| setup at the slow corner, placed | WNS no worse than -0.43 ns | -0.014 ns (ideal clocks, fitted wire parasitics) | place-11 |
+| setup and hold after the clock tree | no negative slack | setup +0.024 ns slow, hold +0.022 ns fast (placement parasitics) | cts-6 |
+| clk_reg tree against clk_core trees | within 0.15 ns | 3.492 against 3.372 to 3.409 ns slow, mean (placement parasitics); 4.208 against 3.918 to 5.207 ns on global-route parasitics | cts-6, route-7 |
 | scan groups | largest at most 1.04 x smallest, none over 27% | 1.015, 25.2% | place-8 |
-| scan chains | 16, lengths within 5% | 16, 395 to 402 flops (1.8%) | place-9 |
-| shift edges of different groups | at least 7 ns apart | 9.30 ns slow, 9.69 ns fast | cts-1 |
-| global routing | no overflow | 3 single overflows after 20 iterations (2 at bank pin edges, 1 at the west pin edge), 503 in route-4 | route-6 |
-| detailed routing | no DRC | 0 router violations after the last iteration (flow detailed route) | route-6 |
+| scan chains | 16, lengths within 5% | 16, 395 to 402 flops (1.8%) | place-11 |
+| shift edges of different groups | at least 7 ns apart | 7.149 ns slow, 8.959 ns fast, smallest gap (extracted) | route-6 |
+| scan shift through every chain, final netlist | every chain shifts | 16 chains flushed, loaded, captured and unloaded | route-6 |
+| memory BIST, final netlist | all banks pass, a faulty bank fails alone | passes; bank 9 with a stuck bit fails alone | route-6 |
+| global routing | no overflow | 18 to 25 units at bank pin edges and 0 to 4 elsewhere on the first routes of route-7 and its trials; 47 and 28 after timing repair | route-7 |
+| detailed routing | no DRC | 0 router violations | route-6 |
 | antenna rules | no violation | 446 nets (635 pins) over the rules, not repaired | route-6 |
-| setup and hold at global route | no negative slack | setup -0.550 ns slow, hold -0.106 ns slow, -0.075 ns fast | route-6 |
-| setup and hold, routed, flow extraction (func) | no negative slack | setup -7.391 ns slow (TNS -2,743), hold -1.031 ns slow, -0.656 ns fast | route-6 |
-| setup and hold, all modes, both corners, routed | no negative slack | func, from `signoff run` on route-6: setup -8.55 ns slow, -1.18 ns typical; hold -1.30 ns slow, -0.44 ns fast; recovery -1.68 ns slow (other modes in the run's report) | |
-| static IR drop, func and shift at 1.25 x power | 2% per rail | not judged: the sign-off run of route-6 had not reached IR when these figures were written | |
+| setup and hold at global route | no negative slack | setup -3.065 ns slow after repair, hold met with a 0.03 ns margin | route-7 |
+| setup and hold, all modes, both corners, routed | no negative slack | func, from `signoff run` on route-6: setup -8.55 ns slow, -1.18 ns typical; hold -1.30 ns slow, -0.44 ns fast; recovery -1.68 ns slow | route-6 |
+| static IR drop, func and shift at 1.25 x power | 2% per rail | not judged | |
 
-The flow figures come from one clean checkout: place-10 and cts-5 from commit
-fa59d12, whose stage inputs up to the clock tree are unchanged at this
-commit, and route-6 from commit 7c4c3aa, resumed (`ROUTE_RESUME=1`) from the
-global-route database of the same checkout after the post-route antenna
-repair stopped an earlier run of the stage. This commit adds only the
-`global_connect` after fill to the flow since then, which has not been run.
-The sign-off figures are from `signoff run` in func on route-6, in
-progress when they were written. place-8, place-9, cts-1 and
-route-5 are earlier runs, recorded with the others in
-[runs/](runs/index.rst). Bench figures are from the RTL at the same commits,
-which has not changed since.
+Place-11, cts-6 and route-7 come from one clean checkout. `make signoff`
+at commit ec2531e built synthesis to the clock tree. After the route stage
+stopped there on global-route overflow, the checkout was moved on to commit
+7b1d574, whose stage inputs up to the tree are the same, and `make signoff`
+ran the route stage again. Its hold repair had not converged after 35
+minutes and was stopped; the stage was then resumed by hand
+(`ROUTE_RESUME=design`) at commit 69f0ef0 from its database after
+repair_design, and stopped again on overflow after timing repair. At this
+commit it is running once more, resumed the same way with the overflow
+limits of this commit, followed by `make signoff`; its results are not in
+these figures. The route-6 figures come from an earlier clean checkout
+(place-10, cts-5, route-6 at commits fa59d12 and 7c4c3aa) and its sign-off
+run in func, which stopped before DRC and IR. The own checks on route-6's
+netlist are recorded in runs/route-6-checks.rst. place-8 and cts-1 are
+earlier runs, recorded with the others in [runs/](runs/index.rst). Bench
+figures are from the RTL at the same commits, which has not changed since.
 
 ## RTL freeze
 
@@ -67,30 +73,28 @@ Closed: the specification and review table, the bit-exact reference model
 with its vectors, the full RTL at 4 lanes, the self-checking testbench (11
 runs, all passing), coverage and mutation checks (30 of 30 and 18 of 20
 mutants caught), constraints per mode, the flow through placement with scan
-replacement and chain stitching, the clock tree with setup and hold met
-on placement parasitics, and global routing down to single overflows at
-bank pin edges.
+replacement and chain stitching, the clock tree with setup and hold met on
+placement parasitics, and the project's own checks on a routed netlist (scan
+shift, four-state reset, shift edges and memory BIST pass on route-6, the
+clock-tree match fails there).
 
-Open: closure. A clean checkout has built every stage to GDS and the
-hand-off views (place-10, cts-5, route-6), with the global route down to
-three single overflows, a detailed route with no router violation, and
-`signoff run` started on it. Of its checks, lock, design, size, bench,
-placement, equivalence, macros, crossings, coverage, parasitics and corners
-pass, and so do routing, sdc, power and the constraint checks; antenna (446 nets, not repaired), electrical (slew and capacitance,
-1,693 pins over at the slow corner), slack (1,516 setup endpoints late in
-func at the slow corner), grid (supply pins of late cells left unconnected,
-mended in the flow at this commit but not run again) and structure (the
-AXI-Lite byte-offset inputs and response bit 0, now listed with reasons)
-fail, and so does LVS: Metal1 wires at the core rails' positions touch the
-banks' inner Metal1 (805,352 faults). DRC and IR had not been judged when
-these figures were written, and the shift IR case and the project's own checks on the final
-netlist have not run on route-6. The routed timing is far from the global
-route's: the clock nets, routed with no rule of their own, and the weak
-group gates read the capture clock up to 7 ns after the edge (see
-runs/route-5.rst). The cell count is 14% over the planned 31,000.
-Reset-to-Q paths from the core reset into the register domain are 1.64 ns
-late when clear arcs are timed (cts-1). The design is not signed off; open
-items stand in `signoff/pending`.
+Open: closure, and a sign-off run that reaches every check. Since route-6
+every stage estimates wires with resistance and capacitance fitted to an
+extracted design (the LEF's capacitance is about half), each clock gate and
+root selector drives one `sg13g2_buf_16`, and the rows stop at the banks,
+which is meant to clear route-6's LVS faults. On these estimates the trees
+meet setup and hold on placement parasitics, but on global-route parasitics
+they drift apart by up to 1.3 ns, because their trunks run through the
+congested channel mouths, and setup misses by 3.07 ns at global route. The
+global route leaves 18 to 75 units of single overflow in the channels of
+pairs 2 and 3 and at their mouths, changing from run to run. Route-6, the
+last routed database, fails antenna (446 nets), electrical, slack and LVS in
+`signoff run`; its DRC and IR were never reached. The change stage on the
+routed database (`flow/eco.tcl`, `make eco` or `ECO=1`) has not been run
+through. The cell count is 14% over the planned 31,000. Reset-to-Q paths
+from the core reset into the register domain are 1.64 ns late when clear
+arcs are timed (cts-1). The design is not signed off; open items stand in
+`signoff/pending`.
 
 ## Tools
 
