@@ -136,11 +136,13 @@ Before the first global route and after each repair, the mouth pass (``mouths.tc
 removes entry buffers that are driven from inside their own channel and exit buffers whose
 loads all lie in it, merges the further entries of one signal into the same channel into
 the first, and removes the buffers that this leaves without a load. It fails if any net is
-left without a load. The global route may then end with up to 60 single overflows on the
+left without a load. The global route may then end with up to 80 single overflows on the
 gcell just inside a bank's pin edge, where the access point of a pin falls on a track of
-the bank's gcell, and with up to 20 units of overflow elsewhere. More stops the flow. The
-detailed router is left to resolve these. The first global route of cts-6 ends with 22 of
-the first kind and none elsewhere.
+the bank's gcell, and with up to 40 units of overflow elsewhere. More stops the flow. The
+detailed router is left to resolve these. The first global routes of cts-6 end with 18
+to 25 of the first kind and 0 to 4 units elsewhere, and the route after timing repair
+has given 47 and 28, all in the channels of pairs 2 and 3 and at their mouths. The
+count changes from run to run of the same database.
 
 Antennas
 --------
