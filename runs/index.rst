@@ -167,12 +167,12 @@ Area is standard-cell area without the banks.
      - n/a
    * - route-7
      - as place-11
-     - global route, setup repair; hold repair unfinished
-     - -2.994
-     - n/a
-     - 3,399 endpoints
-     - 23
-     - n/a
+     - detailed route (resumed after repair_design)
+     - -2.377
+     - -38.3
+     - -0.727 (slow)
+     - 75
+     - 1
      - n/a
 
 Records

@@ -155,8 +155,24 @@ of the same database found 969 hold endpoints instead of 3,399, and hold repair 
 them with the 0.03 ns margin. Setup stayed at -3.065 ns (``peaks.beat_peak_q``). The
 global route after that repair overflowed by 47 units at pin edges and 28 elsewhere,
 over the limits of that commit (60 and 20), and the stage stopped. A third attempt,
-resumed the same way with limits of 80 and 40 and followed by ``make signoff``, was
-running when this record was written.
+resumed the same way at commit 94b57f8 with limits of 80 and 40, repeated the repair
+exactly and passed the same global route (47 and 28). On that route the timing read
+setup -3.456 ns and hold -0.720 ns at the slow corner and -0.556 ns at the fast corner:
+the fresh route had moved the trees again after hold repair. The detailed router
+went from 41,920 violations to one short after 60 iterations. The flow's own checks
+on the routed database then read:
+
+=========================================  ================================
+Check                                      Result
+=========================================  ================================
+router violations                          1 (short)
+antenna (``check_antennas``)               319 nets
+setup, slow (flow extraction, nominal RC)  -2.377 ns, TNS -38.3 ns
+hold, slow / fast                          -0.727 ns / -0.664 ns
+=========================================  ================================
+
+Route-6 read -7.391 ns of setup (TNS -2,743 ns) on the same extraction. ``make
+signoff`` was running on this database when the record was written.
 
 Open
 ----
@@ -166,5 +182,5 @@ Open
 - The global route's overflow in the channels of pairs 2 and 3 changes from run to run
   of the same database (18 to 75 units), so a limit on it passes or stops the stage by
   chance. The mouths of those channels need more room or fewer crossings.
-- Route-7 had not reached detailed routing when these figures were written, so
-  antennas, DRC, LVS, IR and the sign-off run on it are still to come.
+- The sign-off run on route-7 (DRC, LVS, grid, IR and the rest) and the own checks on
+  its netlist are still to come.

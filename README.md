@@ -13,7 +13,7 @@ shift current.
 
 ![routed design, banks grey, bank-pair channels orange](runs/route.png)
 
-Routed design (run route-6), cells coloured by unit: two columns of eight
+Routed design (run route-7), cells coloured by unit: two columns of eight
 banks, each pair's logic fenced into its channel (orange) with buffers at
 the channel mouths, the bank merge in a square at mid-spine (red), the other
 units in the spine, pins north and west.
@@ -36,9 +36,10 @@ units in the spine, pins north and west.
 | scan shift through every chain, final netlist | every chain shifts | 16 chains flushed, loaded, captured and unloaded | route-6 |
 | memory BIST, final netlist | all banks pass, a faulty bank fails alone | passes; bank 9 with a stuck bit fails alone | route-6 |
 | global routing | no overflow | 18 to 25 units at bank pin edges and 0 to 4 elsewhere on the first routes of route-7 and its trials; 47 and 28 after timing repair | route-7 |
-| detailed routing | no DRC | 0 router violations | route-6 |
-| antenna rules | no violation | 446 nets (635 pins) over the rules, not repaired | route-6 |
-| setup and hold at global route | no negative slack | setup -3.065 ns slow after repair, hold met with a 0.03 ns margin | route-7 |
+| detailed routing | no DRC | 1 router violation (a short) after 60 iterations; route-6 had none | route-7 |
+| antenna rules | no violation | 319 nets over the rules (flow check), not repaired; route-6 had 446 | route-7 |
+| setup and hold at global route | no negative slack | setup -3.456 ns slow, hold -0.720 ns slow, -0.556 ns fast on the last route (hold met before that route moved the trees) | route-7 |
+| setup and hold, routed, flow extraction (func) | no negative slack | setup -2.377 ns slow (TNS -38.3), hold -0.727 ns slow, -0.664 ns fast; route-6 read -7.391 ns (TNS -2,743) | route-7 |
 | setup and hold, all modes, both corners, routed | no negative slack | func, from `signoff run` on route-6: setup -8.55 ns slow, -1.18 ns typical; hold -1.30 ns slow, -0.44 ns fast; recovery -1.68 ns slow | route-6 |
 | static IR drop, func and shift at 1.25 x power | 2% per rail | not judged | |
 
@@ -47,12 +48,12 @@ at commit ec2531e built synthesis to the clock tree. After the route stage
 stopped there on global-route overflow, the checkout was moved on to commit
 7b1d574, whose stage inputs up to the tree are the same, and `make signoff`
 ran the route stage again. Its hold repair had not converged after 35
-minutes and was stopped; the stage was then resumed by hand
-(`ROUTE_RESUME=design`) at commit 69f0ef0 from its database after
-repair_design, and stopped again on overflow after timing repair. At this
-commit it is running once more, resumed the same way with the overflow
-limits of this commit, followed by `make signoff`; its results are not in
-these figures. The route-6 figures come from an earlier clean checkout
+minutes and was stopped. The stage was then resumed by hand
+(`ROUTE_RESUME=design`) from its database after repair_design, at commit
+69f0ef0 (stopped on overflow after timing repair) and at commit 94b57f8,
+which routed to the end. `make signoff` was running on that database at this
+commit, and its sign-off and own-check results are not in these figures.
+The route-6 figures come from an earlier clean checkout
 (place-10, cts-5, route-6 at commits fa59d12 and 7c4c3aa) and its sign-off
 run in func, which stopped before DRC and IR. The own checks on route-6's
 netlist are recorded in runs/route-6-checks.rst. place-8 and cts-1 are
@@ -87,9 +88,11 @@ meet setup and hold on placement parasitics, but on global-route parasitics
 they drift apart by up to 1.3 ns, because their trunks run through the
 congested channel mouths, and setup misses by 3.07 ns at global route. The
 global route leaves 18 to 75 units of single overflow in the channels of
-pairs 2 and 3 and at their mouths, changing from run to run. Route-6, the
-last routed database, fails antenna (446 nets), electrical, slack and LVS in
-`signoff run`; its DRC and IR were never reached. The change stage on the
+pairs 2 and 3 and at their mouths, changing from run to run. Route-7 routes
+to one router violation, with 319 antenna nets and setup at -2.377 ns on the
+flow's extraction, and has not yet been judged by `signoff run`. Route-6,
+judged before, failed antenna, electrical, slack and LVS there, and its DRC
+and IR were never reached. The change stage on the
 routed database (`flow/eco.tcl`, `make eco` or `ECO=1`) has not been run
 through. The cell count is 14% over the planned 31,000. Reset-to-Q paths
 from the core reset into the register domain are 1.64 ns late when clear
