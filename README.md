@@ -90,7 +90,9 @@ congested channel mouths, and setup misses by 3.07 ns at global route. The
 global route leaves 18 to 75 units of single overflow in the channels of
 pairs 2 and 3 and at their mouths, changing from run to run. Route-7 routes
 to one router violation, with 319 antenna nets and setup at -2.377 ns on the
-flow's extraction, and has not yet been judged by `signoff run`. Route-6,
+flow's extraction. Its `signoff run` was in progress at this commit: lock,
+design, size, structure, bench, equivalence, crossings, placement, coverage,
+parasitics, corners and grid had passed (grid failed on route-6). Route-6,
 judged before, failed antenna, electrical, slack and LVS there, and its DRC
 and IR were never reached. The change stage on the
 routed database (`flow/eco.tcl`, `make eco` or `ECO=1`) has not been run
