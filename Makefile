@@ -16,8 +16,9 @@ PYTHON_EXE ?= python3
 export TMPDIR := /tmp
 export FLOW_BUILD RTL_FILES LANES CHANNEL SDC_FILE
 
-# change stage on the routed database, with ECO=1
-eco_stage = $(if $(ECO),$(FLOW_BUILD)/8_eco.odb)
+# change stage on the routed database; ECO=0 leaves it out
+ECO ?= 1
+eco_stage = $(if $(filter 1,$(ECO)),$(FLOW_BUILD)/8_eco.odb)
 
 STAMPS = $(FLOW_BUILD)/stamps
 LOGS = $(FLOW_BUILD)/logs
@@ -49,9 +50,9 @@ stamp_floorplan = flow/setup.tcl flow/floorplan.tcl $(FLOW_BUILD)/synth.v $(FLOW
 stamp_scan = flow/setup.tcl flow/scan.tcl $(FLOW_BUILD)/2_floorplan.odb $(FLOW_BUILD)/synchronizers.txt
 stamp_pdn = flow/setup.tcl flow/pdn.tcl $(FLOW_BUILD)/3_scan.odb
 stamp_place = flow/setup.tcl flow/channels.tcl flow/place.tcl flow/stitch.tcl $(FLOW_BUILD)/4_pdn.odb $(SDC_SOURCES)
-stamp_cts = flow/setup.tcl flow/channels.tcl flow/cts.tcl $(cts_input) $(SDC_SOURCES)
+stamp_cts = flow/setup.tcl flow/channels.tcl flow/trees.tcl flow/cts.tcl $(cts_input) $(SDC_SOURCES)
 stamp_route = flow/setup.tcl flow/channels.tcl flow/mouths.tcl flow/route.tcl $(FLOW_BUILD)/6_cts.odb $(SDC_SOURCES)
-stamp_eco = flow/setup.tcl flow/eco.tcl $(FLOW_BUILD)/7_route.odb $(SDC_SOURCES)
+stamp_eco = flow/setup.tcl flow/channels.tcl flow/trees.tcl flow/eco.tcl $(FLOW_BUILD)/7_route.odb $(SDC_SOURCES)
 stamp_gds = flow/gds.py $(FLOW_BUILD)/final.def
 stamp_views = flow/setup.tcl flow/views.tcl $(FLOW_BUILD)/final.odb $(wildcard constraints/*) /opt/signoff/sdc.tcl
 
@@ -100,7 +101,7 @@ $(FLOW_BUILD)/7_route.odb $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def &: $(S
 	$(OPENROAD) -log $(LOGS)/7_route.log flow/route.tcl
 
 # The change on the routed database rewrites final.odb and final.def, which the route
-# stage wrote first. It joins the chain with ECO=1.
+# stage wrote first. It is in the chain unless ECO=0.
 $(FLOW_BUILD)/8_eco.odb: $(STAMPS)/eco.sha256
 	$(OPENROAD) -log $(LOGS)/8_eco.log flow/eco.tcl
 

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/channels.tcl
+source [file dirname [info script]]/trees.tcl
 
 load_block $build/5_place.odb
 
@@ -24,56 +25,7 @@ settle_cells $block
 detailed_placement
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-# mean, earliest and latest clock arrival in ns
-proc clock_arrival {pins corner} {
-  sta::worst_slack_cmd max
-  set times {}
-  foreach pin $pins {
-    set vertex [lindex [$pin vertices] 0]
-    set paths [$vertex path_iterator rise max]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {[string match "* $corner *" [$path tag]] && [string match "*(clock prop*" [$path tag]]} {
-        lappend times [expr {[$path arrival] * 1e9}]
-      }
-    }
-    $paths finish
-  }
-  if {[llength $times] == 0} {
-    utl::error FLW 60 "no clock arrival at [llength $pins] pins at the $corner corner"
-  }
-  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  return [list $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
-}
-
-# leaf pins below a driver pin, through buffers
-proc tree_sinks {driver} {
-  set sinks {}
-  set nets [get_nets -of_objects $driver]
-  while {[llength $nets] > 0} {
-    set next {}
-    foreach pin [get_pins -of_objects $nets -filter "direction == input"] {
-      set cell [get_cells -of_objects $pin]
-      if {[string match sg13g2_buf_* [get_property $cell ref_name]]} {
-        lappend next [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
-      } else {
-        lappend sinks $pin
-      }
-    }
-    set nets $next
-  }
-  return $sinks
-}
-
-# clock gates
-set gate_names {
-  core0 clocks.group[0].gate.latch_gate
-  core1 clocks.group[1].gate.latch_gate
-  core2 clocks.group[2].gate.latch_gate
-  core3 clocks.group[3].gate.latch_gate
-  bank clocks.bank_gate.latch_gate
-  reg clocks.reg_gate.latch_gate
-}
+# clock gates (gate_names in trees.tcl)
 set gates {}
 foreach {tree name} $gate_names {
   set cell [get_cells -quiet $name]
@@ -260,50 +212,10 @@ dict for {tree driver} $gates {
 # channel registers
 # These drive bank inputs through buffers only, and their clock must trail the bank
 # clock to cover the banks' input hold.
-set bank_inputs [get_pins -of_objects $banks -filter "direction == input"]
-set bank_registers {}
-foreach pin $bank_inputs {
-  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-  while {[llength $driver] == 1} {
-    set cell [get_cells -of_objects $driver]
-    set master [get_property $cell ref_name]
-    if {[string match sg13g2_*df* $master]} {
-      lappend bank_registers [get_pins -of_objects $cell -filter "name == CLK"]
-      break
-    }
-    if {![string match sg13g2_buf_* $master]} {
-      break
-    }
-    set input [get_pins -of_objects $cell -filter "direction == input"]
-    set driver [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]
-  }
-}
-set bank_registers [lsort -unique $bank_registers]
+set bank_registers [bank_input_registers $banks]
 utl::info FLW 63 "[llength $bank_registers] registers drive bank inputs"
 
-# subtree padding
-# Buffers are added one at a time at the root of a subtree until the mean slow-corner
-# arrival of its leaves is within 40 ps of the target.
-proc pad_tree {label driver leaves target} {
-  set step 0
-  lassign [clock_arrival $leaves slow] mean
-  while {$mean < $target - 0.04} {
-    set net [get_nets -of_objects $driver]
-    set location [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation]
-    set x [expr {[lindex $location 0] / 1000.0}]
-    set y [expr {[lindex $location 1] / 1000.0}]
-    insert_buffer -net $net -buffer_cell sg13g2_buf_2 -location [list $x $y] \
-      -buffer_name clock_pad_${label}_$step -net_name clock_pad_${label}_$step
-    estimate_parasitics -placement
-    lassign [clock_arrival $leaves slow] mean
-    incr step
-    if {$step > 40} {
-      utl::error FLW 64 "[get_full_name $driver] is still at $mean ns after 40 buffers"
-    }
-  }
-  return $step
-}
-
+# subtree padding (pad_tree in trees.tcl)
 proc tree_mean {tree} {
   global sinks
   return [lindex [clock_arrival [dict get $sinks $tree] slow] 0]

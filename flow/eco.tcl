@@ -1,5 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/channels.tcl
+source [file dirname [info script]]/trees.tcl
 load_block $build/7_route.odb
 
 set block [ord::get_db_block]
@@ -25,7 +26,10 @@ proc write_timing_summary {file} {
 # the fast one, as sign-off scales it.
 proc read_extracted {name} {
   global eco_dir kit
-  define_process_corner -ext_model_index 0 nominal
+  if {![info exists ::extraction_corner]} {
+    define_process_corner -ext_model_index 0 nominal
+    set ::extraction_corner nominal
+  }
   extract_parasitics -ext_model_file [file dirname $kit]/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
   write_spef $eco_dir/${name}_nominal.spef
   foreach {corner scale} {slow 1.12 fast 0.88} {
@@ -60,59 +64,149 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# repair on extracted parasitics
-# Nets that the repair changes get global-route parasitics from the incremental router.
 remove_fillers
 global_route -start_incremental -allow_congestion
+
+# trees balanced again on extracted parasitics
+# On route-7 the trees, balanced on placement parasitics, came out of detailed routing up
+# to 0.7 ns apart: on its extraction at nominal RC with slow-corner cells, the core
+# subtrees read 3.62 to 4.30 ns and the bank subtrees 3.28 to 3.85 ns, so that the bank
+# clock of pair 1 led its channel registers by 0.16 ns where its inputs' hold needs about
+# 1 ns (balance_trees in trees.tcl).
+# The slow-corner slew of 170 ps leaves a margin under sign-off's 150 ps at the typical
+# corner, which read 251 ps where the slow corner read 308 ps (route-7).
+upsize_clock_drivers 0.170
+balance_trees eco {}
+
+# repair on extracted parasitics
+# Nets that the repair changes get global-route parasitics from the incremental router.
 repair_design -max_wire_length $max_wire_length
+
+# setup and hold with the test paths
+# The functional constraints hold scan_en, test_mode and scan_in constant, so the scan
+# data pins and the reset ports' path past the synchronizers are untimed here. Sign-off's
+# test modes found misses on them (route-7: recovery -1.13 ns from rst_core_n in capture,
+# hold -0.31 ns from scan_in[0] and -0.11 ns from a register to a scan data pin in shift).
+# For timing repair the case analysis is lifted, so the reset ports' bound of one core
+# period reaches the reset nets, and scan_in gets the shift mode's minimum input delay of 0
+# from the mean register clock: shift paths are repaired on the core clock.
+unset_case_analysis [get_ports {scan_en test_mode}]
+unset_case_analysis [get_ports scan_in*]
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk_core]
+set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
 repair_timing -setup -skip_pin_swap -repair_tns 100 -verbose
 unset_dont_use sg13g2_dlygate4sd3_1
-repair_timing -hold -hold_margin 0.02 -verbose
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 3 -verbose
 set_dont_use sg13g2_dlygate4sd3_1
+read_sdc $::env(SDC_FILE)
 
-# legalize only new and resized cells
-# New buffers at Steiner points over a bank or in a channel are first moved out of the
-# bank columns or into the channel's fence, as after every repair in the flow.
-set unchanged {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [lindex [dict get $masters $name] 0] eq [[$inst getMaster] getName] &&
-      [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend unchanged $inst
-  }
-}
-settle_cells $block
-detailed_placement
-foreach inst $unchanged {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# wires of every net at a new, resized or moved cell
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+# antenna diodes
+# check_antennas on the routed wires lists every gate pin over a ratio; an
+# sg13g2_antennanp at that pin's cell, on its net, protects it once the net is routed
+# again. Nets changed by the repair are checked on what is left of their old wires.
+proc add_antenna_diodes {block report label} {
+  check_antennas -report_file $report
+  set stream [open $report]
+  set net ""
+  set pin ""
+  set pins {}
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^Net:\s+(\S+)} $line -> net]} {
+      continue
+    }
+    if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+      continue
+    }
+    if {[string match "*(VIOLATED)*" $line] && $pin ne ""} {
+      dict set pins $pin $net
     }
   }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  close $stream
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set added 0
+  dict for {pin net_name} $pins {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    set net [$block findNet $net_name]
+    if {$inst eq "NULL" || $net eq "NULL"} {
+      continue
+    }
+    set diode [odb::dbInst_create $block $master antenna_${label}_$added]
+    lassign [$inst getLocation] x y
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    if {[$inst getGroup] ne "NULL"} {
+      [$inst getGroup] addInst $diode
+    }
+    incr added
   }
+  utl::info FLW 127 "$added antenna diodes at [dict size $pins] gate pins over a ratio"
+  return $added
 }
-utl::info FLW 121 "[dict size $touched] nets to route again"
-global_route -end_incremental -allow_congestion
+add_antenna_diodes $block $reports/eco_antennas_before.txt eco
 
-# fill and detailed route of the changed nets
+# legalize only new and resized cells, and route their nets again
+# New buffers at Steiner points over a bank or in a channel are first moved out of the
+# bank columns or into the channel's fence, as after every repair in the flow. Every net
+# at a new, resized or moved cell loses its wires and is routed again.
+proc route_changes {masters drc_report} {
+  global block fillers
+  set unchanged {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [lindex [dict get $masters $name] 0] eq [[$inst getMaster] getName] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend unchanged $inst
+    }
+  }
+  settle_cells $block
+  detailed_placement
+  foreach inst $unchanged {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  utl::info FLW 121 "[dict size $touched] nets to route again"
+  global_route -end_incremental -allow_congestion
+
+  filler_placement $fillers
+  global_connect
+  set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+  detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
+  if {![design_is_routed]} {
+    utl::error FLW 122 "some nets are not routed after the change"
+  }
+  set violations 0
+  if {[file exists $drc_report]} {
+    set stream [open $drc_report]
+    set violations [regexp -all -line {^\s*violation type:} [read $stream]]
+    close $stream
+  }
+  utl::info FLW 124 "router violations after the change: $violations"
+}
+
 set fillers {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
@@ -121,13 +215,19 @@ foreach lib [[ord::get_db] getLibs] {
     }
   }
 }
-filler_placement $fillers
-global_connect
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set drc_report $reports/eco_drc.rpt
-detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
-if {![design_is_routed]} {
-  utl::error FLW 122 "some nets are not routed after the change"
+route_changes $masters $reports/eco_drc.rpt
+
+# a second round of diodes
+# Nets that the change routed anew can break the rules where they did not before.
+if {[check_antennas] > 0} {
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  remove_fillers
+  global_route -start_incremental -allow_congestion
+  add_antenna_diodes $block $reports/eco_antennas_round1.txt eco2
+  route_changes $masters $reports/eco_drc2.rpt
 }
 set antenna_violations [check_antennas -report_file $reports/eco_antennas.txt]
 if {$antenna_violations > 0} {
@@ -139,13 +239,6 @@ write_db $build/final.odb
 write_def $build/final.def
 
 # reports
-set violations 0
-if {[file exists $drc_report]} {
-  set stream [open $drc_report]
-  set violations [regexp -all -line {^\s*violation type:} [read $stream]]
-  close $stream
-}
-utl::info FLW 124 "router violations after the change: $violations"
 read_extracted after
 write_timing_summary $reports/eco_after.txt
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_after_electrical.txt
