@@ -1,15 +1,13 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/channels.tcl
 source [file dirname [info script]]/trees.tcl
-load_block $build/7_route.odb
 
-set block [ord::get_db_block]
-channel_layout $block
+# ECO_RESUME=route runs only the detailed route and what follows, from the database that
+# the stage saves ahead of it.
+set resume [expr {[info exists ::env(ECO_RESUME)] ? $::env(ECO_RESUME) : ""}]
 set reports $build/reports
 set eco_dir $build/eco
 file mkdir $reports $eco_dir
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 
 proc write_timing_summary {file} {
   set stream [open $file w]
@@ -53,53 +51,6 @@ proc read_extracted {name} {
     read_spef -corner $corner $eco_dir/${name}_$corner.spef
   }
 }
-
-read_extracted before
-write_timing_summary $reports/eco_before.txt
-report_check_types -max_slew -max_capacitance -violators > $reports/eco_before_electrical.txt
-
-# cells before the change
-set masters {}
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-remove_fillers
-global_route -start_incremental -allow_congestion
-
-# trees balanced again on extracted parasitics
-# On route-7 the trees, balanced on placement parasitics, came out of detailed routing up
-# to 0.7 ns apart: on its extraction at nominal RC with slow-corner cells, the core
-# subtrees read 3.62 to 4.30 ns and the bank subtrees 3.28 to 3.85 ns, so that the bank
-# clock of pair 1 led its channel registers by 0.16 ns where its inputs' hold needs about
-# 1 ns (balance_trees in trees.tcl).
-# The slow-corner slew of 170 ps leaves a margin under sign-off's 150 ps at the typical
-# corner, which read 251 ps where the slow corner read 308 ps (route-7).
-upsize_clock_drivers 0.170
-balance_trees eco {}
-
-# repair on extracted parasitics
-# Nets that the repair changes get global-route parasitics from the incremental router.
-repair_design -max_wire_length $max_wire_length
-
-# setup and hold with the test paths
-# The functional constraints hold scan_en, test_mode and scan_in constant, so the scan
-# data pins and the reset ports' path past the synchronizers are untimed here. Sign-off's
-# test modes found misses on them (route-7: recovery -1.13 ns from rst_core_n in capture,
-# hold -0.31 ns from scan_in[0] and -0.11 ns from a register to a scan data pin in shift).
-# For timing repair the case analysis is lifted, so the reset ports' bound of one core
-# period reaches the reset nets, and scan_in gets the shift mode's minimum input delay of 0
-# from the mean register clock: shift paths are repaired on the core clock.
-unset_case_analysis [get_ports {scan_en test_mode}]
-unset_case_analysis [get_ports scan_in*]
-source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk_core]
-set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
-repair_timing -setup -skip_pin_swap -repair_tns 100 -verbose
-unset_dont_use sg13g2_dlygate4sd3_1
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 3 -verbose
-set_dont_use sg13g2_dlygate4sd3_1
-read_sdc $::env(SDC_FILE)
 
 # antenna diodes
 # check_antennas on the routed wires lists every gate pin over a ratio; an
@@ -145,8 +96,6 @@ proc add_antenna_diodes {block report label} {
   utl::info FLW 127 "$added antenna diodes at [dict size $pins] gate pins over a ratio"
   return $added
 }
-add_antenna_diodes $block $reports/eco_antennas_before.txt eco
-
 # legalize only new and resized cells, and route their nets again
 # New buffers at Steiner points over a bank or in a channel are first moved out of the
 # bank columns or into the channel's fence, as after every repair in the flow. Every net
@@ -193,6 +142,26 @@ proc route_changes {masters drc_report} {
 
   filler_placement $fillers
   global_connect
+
+  # every signal wire from the guides
+  # The detailed router stopped on route-7's change with DRT-1010 (a non-orthogonal wire)
+  # on 80 nets that kept wires into the run, at port and bank pins and on new nets, so
+  # every signal net is routed again from the guides, as the route stage routes it. The
+  # guides of unchanged nets are those of the route stage.
+  set kept 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr kept
+    }
+  }
+  utl::info FLW 129 "wires of $kept more nets removed ahead of the detailed route"
+  write_db $::build/8_eco_placed.odb
+  route_detailed $drc_report
+}
+
+# detailed route, also on its own from the saved database (ECO_RESUME=route)
+proc route_detailed {drc_report} {
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
   detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
   if {![design_is_routed]} {
@@ -215,20 +184,77 @@ foreach lib [[ord::get_db] getLibs] {
     }
   }
 }
-route_changes $masters $reports/eco_drc.rpt
 
-# a second round of diodes
-# Nets that the change routed anew can break the rules where they did not before.
-if {[check_antennas] > 0} {
+if {$resume eq "route"} {
+  load_block $build/8_eco_placed.odb
+} else {
+  load_block $build/7_route.odb
+}
+set block [ord::get_db_block]
+channel_layout $block
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
+if {$resume eq "route"} {
+  route_detailed $reports/eco_drc.rpt
+} else {
+  read_extracted before
+  write_timing_summary $reports/eco_before.txt
+  report_check_types -max_slew -max_capacitance -violators > $reports/eco_before_electrical.txt
+
+  # cells before the change
   set masters {}
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
+
   remove_fillers
   global_route -start_incremental -allow_congestion
-  add_antenna_diodes $block $reports/eco_antennas_round1.txt eco2
-  route_changes $masters $reports/eco_drc2.rpt
+
+  # trees balanced again on extracted parasitics
+  # On route-7 the trees, balanced on placement parasitics, came out of detailed routing up
+  # to 0.7 ns apart: on its extraction at nominal RC with slow-corner cells, the core
+  # subtrees read 3.62 to 4.30 ns and the bank subtrees 3.28 to 3.85 ns, so that the bank
+  # clock of pair 1 led its channel registers by 0.16 ns where its inputs' hold needs about
+  # 1 ns (balance_trees in trees.tcl).
+  # The slow-corner slew of 170 ps leaves a margin under sign-off's 150 ps at the typical
+  # corner, which read 251 ps where the slow corner read 308 ps (route-7).
+  upsize_clock_drivers 0.170
+  balance_trees eco {}
+
+  # repair on extracted parasitics
+  # The nets that the repair makes or changes have no estimate (EST-0027), so they are
+  # timed without wire until extraction after the stage. Setup repair can only resize
+  # here: buffering a net failed on every try on route-7 (RSZ-0075).
+  repair_design -max_wire_length $max_wire_length
+
+  # setup and hold with the test paths
+  # The functional constraints hold scan_en, test_mode and scan_in constant, so the scan
+  # data pins and the reset ports' path past the synchronizers are untimed here. Sign-off's
+  # test modes found misses on them (route-7: recovery -1.13 ns from rst_core_n in capture,
+  # hold -0.31 ns from scan_in[0] and -0.11 ns from a register to a scan data pin in shift).
+  # For timing repair the case analysis is lifted, so the reset ports' bound of one core
+  # period reaches the reset nets, and scan_in gets the shift mode's minimum input delay of 0
+  # from the mean register clock: shift paths are repaired on the core clock.
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  unset_case_analysis [get_ports scan_in*]
+  source /opt/signoff/sdc.tcl
+  set outside [at_mean_arrival clk_core]
+  set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
+  repair_timing -setup -skip_pin_swap -repair_tns 100 -verbose
+  unset_dont_use sg13g2_dlygate4sd3_1
+  repair_timing -hold -hold_margin 0.05 -max_buffer_percent 3 -verbose
+  set_dont_use sg13g2_dlygate4sd3_1
+  read_sdc $::env(SDC_FILE)
+
+  add_antenna_diodes $block $reports/eco_antennas_before.txt eco
+  route_changes $masters $reports/eco_drc.rpt
 }
+
+# antennas after the change
+# Nets that the change routed anew can break the rules where they did not before. A
+# second round of diodes would need a second detailed route of every net (43 minutes on
+# route-7 at eight threads), so what is left is reported.
 set antenna_violations [check_antennas -report_file $reports/eco_antennas.txt]
 if {$antenna_violations > 0} {
   utl::warn FLW 123 "$antenna_violations nets break the antenna rules, see $reports/eco_antennas.txt"
