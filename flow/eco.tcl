@@ -176,15 +176,6 @@ proc route_detailed {drc_report} {
   utl::info FLW 124 "router violations after the change: $violations"
 }
 
-set fillers {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[string match sg13g2_fill_* [$master getName]]} {
-      lappend fillers [$master getName]
-    }
-  }
-}
-
 if {$resume eq "route"} {
   load_block $build/8_eco_placed.odb
 } else {
@@ -194,6 +185,19 @@ set block [ord::get_db_block]
 channel_layout $block
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+
+# plain fill, as in the route stage
+set fillers {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[string match sg13g2_fill_* [$master getName]]} {
+      lappend fillers [$master getName]
+    }
+  }
+}
+if {[llength $fillers] == 0} {
+  utl::error FLW 130 "no fill cells in the libraries"
+}
 
 if {$resume eq "route"} {
   route_detailed $reports/eco_drc.rpt
