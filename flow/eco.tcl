@@ -116,6 +116,7 @@ proc route_changes {masters drc_report} {
   foreach inst $unchanged {
     $inst setPlacementStatus PLACED
   }
+  order_pad_chains
   check_placement -verbose
 
   set touched {}
@@ -139,6 +140,7 @@ proc route_changes {masters drc_report} {
   }
   utl::info FLW 121 "[dict size $touched] nets to route again"
   global_route -end_incremental -allow_congestion
+  route_global
 
   filler_placement $fillers
   global_connect
@@ -157,10 +159,28 @@ proc route_changes {masters drc_report} {
   }
   utl::info FLW 129 "wires of $kept more nets removed ahead of the detailed route"
   write_db $::build/8_eco_placed.odb
+  # ECO_STOP=placed ends the stage here, to judge the change before routing
+  if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "placed"} {
+    utl::info FLW 137 "stopped before the detailed route"
+    exit
+  }
   route_detailed $drc_report
 }
 
-# detailed route, also on its own from the saved database (ECO_RESUME=route)
+# global route of every net from scratch
+# The incremental router's routes of the changed nets took long ways round the congested
+# channel mouths: on eco-1, 92 nets had guides spanning more than twice, and over 200 um
+# beyond, the box of their pins, one of them 3.5 mm beyond it (a 1.49 pF net on the worst
+# setup path), where the route stage's own global route had 48 such nets and 1.3 mm at
+# most. The guides are therefore made again by a full global route, as the route stage
+# makes them.
+proc route_global {} {
+  global reports
+  global_route -congestion_iterations 20 -congestion_report_file $reports/eco_congestion.rpt -allow_congestion
+}
+
+# detailed route, also on its own from the saved database (ECO_RESUME=route, or
+# ECO_RESUME=groute for a new global route first)
 proc route_detailed {drc_report} {
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
   detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
@@ -176,7 +196,7 @@ proc route_detailed {drc_report} {
   utl::info FLW 124 "router violations after the change: $violations"
 }
 
-if {$resume eq "route"} {
+if {$resume in {route groute}} {
   load_block $build/8_eco_placed.odb
 } else {
   load_block $build/7_route.odb
@@ -199,7 +219,10 @@ if {[llength $fillers] == 0} {
   utl::error FLW 130 "no fill cells in the libraries"
 }
 
-if {$resume eq "route"} {
+if {$resume eq "groute"} {
+  route_global
+  route_detailed $reports/eco_drc.rpt
+} elseif {$resume eq "route"} {
   route_detailed $reports/eco_drc.rpt
 } else {
   read_extracted before
@@ -224,7 +247,9 @@ if {$resume eq "route"} {
   # The slow-corner slew of 170 ps leaves a margin under sign-off's 150 ps at the typical
   # corner, which read 251 ps where the slow corner read 308 ps (route-7).
   upsize_clock_drivers 0.170
-  balance_trees eco {}
+  buffer_gate_enables 1.0
+  set core_target [balance_trees eco {}]
+  pad_synchronizers eco $core_target
 
   # repair on extracted parasitics
   # The nets that the repair makes or changes have no estimate (EST-0027), so they are

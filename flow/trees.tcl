@@ -77,7 +77,7 @@ proc bank_input_registers {banks} {
 # Buffers are added one at a time at the root of a subtree until the mean slow-corner
 # arrival of its leaves is within 40 ps of the target. The caller's estimate command runs
 # after each buffer.
-proc pad_tree {label driver leaves target {estimate {estimate_parasitics -placement}} {first 0}} {
+proc pad_tree {label driver leaves target {estimate {estimate_parasitics -placement}} {first 0} {cell sg13g2_buf_2}} {
   set step $first
   lassign [clock_arrival $leaves slow] mean
   while {$mean < $target - 0.04} {
@@ -85,7 +85,7 @@ proc pad_tree {label driver leaves target {estimate {estimate_parasitics -placem
     set location [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation]
     set x [expr {[lindex $location 0] / 1000.0}]
     set y [expr {[lindex $location 1] / 1000.0}]
-    insert_buffer -net $net -buffer_cell sg13g2_buf_2 -location [list $x $y] \
+    insert_buffer -net $net -buffer_cell $cell -location [list $x $y] \
       -buffer_name clock_pad_${label}_$step -net_name clock_pad_${label}_$step
     eval $estimate
     lassign [clock_arrival $leaves slow] mean
@@ -147,7 +147,7 @@ proc built_subtrees {} {
 # to the later of the latest of them and the latest bank subtree plus the lead. The banks'
 # input hold at the slow corner is up to 1.05 ns, hence the lead of 1 ns. The new buffers
 # stand where their root stands, so their nets are short, and the estimate command runs
-# after each.
+# after each. Returns the target.
 proc balance_trees {label estimate {bank_lead 1.0}} {
   set subtrees [built_subtrees]
   set core_latest 0
@@ -176,7 +176,8 @@ proc balance_trees {label estimate {bank_lead 1.0}} {
     }
     incr index
   }
-  return $total
+  utl::info FLW 136 "$total buffers added to the subtrees"
+  return $core_target
 }
 
 # clock-pin slew
@@ -203,4 +204,151 @@ proc upsize_clock_drivers {limit} {
   }
   utl::info FLW 128 [format "%d clock-tree drivers of leaves over %.3f ns made sg13g2_buf_16" [dict size $drivers] $limit]
   return [dict size $drivers]
+}
+
+# reset synchronizers
+# The two stages of each reset synchronizer hang on the root net of their clock, ahead of
+# the gates, about 4 ns before the padded trees once the change stage has padded them. The
+# removal checks at the reset pins near the synchronizer then called for some 1.6 ns of
+# hold delay on the common reset net, which the recovery checks at the far pins could
+# not spare (eco-1). The stages are padded to the trees' target with delay cells of their
+# own (sg13g2_dlygate4sd3_1, about 0.55 ns each at the slow corner, where the 4 ns would
+# take some 40 sg13g2_buf_2).
+proc pad_synchronizers {label target} {
+  set added 0
+  unset_dont_use sg13g2_dlygate4sd3_1
+  foreach synchronizer {core_reset reg_reset} {
+    set cells [get_cells -quiet -filter "ref_name =~ sg13g2_df*" ${synchronizer}.stages.stage*]
+    if {[llength $cells] != 2} {
+      utl::error FLW 131 "reset synchronizer $synchronizer has [llength $cells] stages"
+    }
+    set pins [get_pins -of_objects $cells -filter "name == CLK"]
+    set by_net {}
+    foreach pin $pins {
+      dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+    set index 0
+    dict for {net_name loads} $by_net {
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects [lindex $loads 0]]] getLocation] x y
+      set name clock_pad_${label}_${synchronizer}_${index}_root
+      set root [insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $loads \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $name -net_name $name]
+      set output [get_pins -of_objects $root -filter "direction == output"]
+      set count [pad_tree ${label}_${synchronizer}_$index $output $loads $target {} 0 sg13g2_dlygate4sd3_1]
+      utl::info FLW 132 [format "%s padded by %d buffers to %.3f ns" $synchronizer [expr {$count + 1}] \
+        [lindex [clock_arrival $loads slow] 0]]
+      incr added [expr {$count + 1}]
+      incr index
+    }
+  }
+  set_dont_use sg13g2_dlygate4sd3_1
+  return $added
+}
+
+# clock-gate enables
+# The enables of the group and register gates come from the phase counter beside the root
+# muxes on the west edge, while the gates stand at the centroids of their sinks, and
+# repair left those nets to their logic cells: on route-7 the enable of the group 3 and
+# register gates had a slew of 7.3 ns at the slow corner against a limit of 2.5 ns. Each
+# enable net over the given slew gets an sg13g2_buf_8 beside its driver.
+proc buffer_gate_enables {limit} {
+  global gate_names
+  set added 0
+  foreach {tree name} $gate_names {
+    set pin [get_pins -quiet $name/GATE]
+    if {[llength $pin] != 1} {
+      utl::error FLW 133 "clock gate $name has no enable pin"
+    }
+    if {[get_property $pin slew_max] <= $limit} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] x y
+    insert_buffer -net $net -buffer_cell sg13g2_buf_8 -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name gate_enable_$tree -net_name gate_enable_$tree
+    incr added
+  }
+  utl::info FLW 134 "$added clock-gate enable nets over [format %.3f $limit] ns buffered"
+  return $added
+}
+
+# pad chains in order
+# The legalizer scatters the buffers of a pad chain over the free sites around its root,
+# in no order, so that the chain zigzags: on eco-1 single links of a chain carried up to
+# 113 fF, and the register tree ended 1.35 ns after its target. The pads of a chain are all
+# one cell, so their places are given out again along a nearest-neighbour path from the
+# chain's root.
+proc order_pad_chains {} {
+  set moved 0
+  set longest 0
+  set chains {}
+  foreach entry [built_subtrees] {
+    lassign $entry tree root pads leaves
+    lappend chains [list $root $pads]
+  }
+  foreach synchronizer {core_reset reg_reset} {
+    foreach root [get_cells -quiet clock_pad_*_${synchronizer}_*_root*] {
+      set pads {}
+      set net [get_nets -of_objects [get_pins -of_objects $root -filter "direction == output"]]
+      while {1} {
+        set loads [get_pins -of_objects $net -filter "direction == input"]
+        if {[llength $loads] != 1} {
+          break
+        }
+        set cell [get_cells -of_objects $loads]
+        if {![string match clock_pad_* [get_full_name $cell]]} {
+          break
+        }
+        lappend pads $cell
+        set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      }
+      lappend chains [list [get_pins -of_objects $root -filter "direction == output"] $pads]
+    }
+  }
+  foreach chain $chains {
+    lassign $chain root pads
+    if {[llength $pads] < 2} {
+      continue
+    }
+    set places {}
+    foreach pad $pads {
+      set inst [sta::sta_to_db_inst $pad]
+      lappend places [list {*}[$inst getLocation] [$inst getOrient]]
+    }
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $root]] getLocation] x y
+    set order {}
+    while {[llength $places] > 0} {
+      set best 0
+      set best_distance -1
+      set index 0
+      foreach place $places {
+        set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      set place [lindex $places $best]
+      lappend order $place
+      set places [lreplace $places $best $best]
+      lassign $place x y
+    }
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $root]] getLocation] x y
+    foreach pad $pads place $order {
+      set inst [sta::sta_to_db_inst $pad]
+      lassign $place px py orient
+      if {[$inst getLocation] ne [list $px $py]} {
+        $inst setOrient $orient
+        $inst setLocation $px $py
+        incr moved
+      }
+      set longest [expr {max($longest, abs($px - $x) + abs($py - $y))}]
+      set x $px
+      set y $py
+    }
+  }
+  utl::info FLW 135 [format "%d pads moved along their chains, longest link %.1f um" $moved [expr {$longest / 1000.0}]]
+  return $moved
 }
