@@ -178,6 +178,47 @@ Hold WNS                   0.093 ns    0.030 ns
 Hold repair found 1,116 endpoints short and added 541 buffers, and setup
 repair worked on 47 endpoints. The figures come from placement parasitics.
 
+Balance after routing
+---------------------
+
+The trees are balanced on placement parasitics, and they do not stay balanced.
+On the global route of route-7 the core trees' means moved to 3.92 to 5.21 ns at
+the slow corner, and on its extraction (nominal RC, slow cells) the core
+subtrees read 3.62 to 4.30 ns and the bank subtrees 3.28 to 3.85 ns. The
+drift differs between the estimates: core2, the latest tree on the global
+route, was not the latest once extracted. Padding on global-route parasitics
+would therefore unbalance the routed trees, and the route stage leaves them
+as they are.
+
+The change stage on the routed database (``flow/eco.tcl``) sets them again on
+the flow's extraction, scaled to each corner as sign-off scales it, before any
+other repair (``balance_trees`` in ``flow/trees.tcl``):
+
+1. The driver of every leaf whose slow-corner slew is over 170 ps becomes an
+   ``sg13g2_buf_16``, for the 150 ps limit at the typical corner.
+2. Every core and register subtree, below its mouth, spine or drive buffer,
+   is padded with ``sg13g2_buf_2`` at its root to the later of the latest
+   such subtree and the latest bank subtree plus the 1 ns lead. Buffers are
+   only added, since removing one under the incremental global router
+   stopped a run (GRT-0703). The bank subtrees keep their arrivals, so the
+   earlier ones lead by more than 1 ns.
+
+3. The two stages of each reset synchronizer, which hang on the root nets
+   ahead of the gates, get a chain of ``sg13g2_dlygate4sd3_1`` to the same
+   target. Left about 4 ns early, they made hold repair put 1.6 ns of delay
+   cells on the reset net for removal at the near reset pins, and recovery at
+   the far pins then missed (eco-1).
+4. After legalization the pads of each chain, all of one cell, are given the
+   chain's legalized places along a nearest-neighbour path from its root. The
+   legalizer scatters them in no order, and on eco-1 single links of a chain
+   carried up to 113 fF, which put the register tree 1.35 ns after its target.
+
+The pads' nets carry no estimate during the stage; the extraction after the
+stage times them. The phase counter of the shift clocks stays on the root
+net, since its outputs enable the gates themselves. Each gate enable over
+1 ns of slew gets an ``sg13g2_buf_8`` beside its driver, since repair left
+them at 6 to 7 ns.
+
 Tree check
 ----------
 

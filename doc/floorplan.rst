@@ -156,8 +156,16 @@ fences (route-5). A diode placed before global routing beside every sink more th
 300 um from its driver (4,237 diodes on cts-6) raised the overflow of the first global
 route from 22 units, all at pin edges, to between 24 and 95 units in the channels of
 pairs 2 and 3 and at their mouths, with a different result at four and at eight threads,
-and left a diode that the legalizer could not place after repair (DPL-0017). The routed
-database is only checked.
+and left a diode that the legalizer could not place after repair (DPL-0017). The route
+stage only checks the routed database.
+
+The change stage on the routed database places the diodes where the routed wires
+need them: ``check_antennas`` lists every gate pin over a ratio, and an
+``sg13g2_antennanp`` is put at that pin's cell, on its net, in the cell's fence where
+it has one. The new cells are legalized with every unchanged cell locked, and every
+signal net is routed again. On route-7 (eco-1) this put 336 diodes at the 336 pins of
+the 314 nets over the rules, and 94 nets broke the rules after the new routes, where
+route-7 had 319 in its sign-off run.
 
 Wire parasitics
 ---------------

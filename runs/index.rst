@@ -4,7 +4,9 @@ Runs
 Each row is one run of the flow on the full design. Slack is at the slow
 corner (1.08 V, 125 C) with 5% derates and the specification's uncertainty,
 with ideal clocks before the clock tree and placement parasitics until routing.
-Hold is not judged before the tree.
+Hold is not judged before the tree. The route rows give the flow's own
+extraction, the eco rows the sign-off run, whose TNS is its sum over missed
+endpoints.
 Area is standard-cell area without the banks.
 
 .. list-table::
@@ -175,6 +177,43 @@ Area is standard-cell area without the banks.
      - 1
      - n/a
 
+   * - eco-1
+     - as place-11
+     - change stage on route-7, detailed route, sign-off run
+     - -3.270
+     - -455.4
+     - -0.639 (slow, removal)
+     - n/a
+     - 3
+     - 851,886 (banks excluded)
+   * - place-12
+     - as place-11, clean checkout, six threads
+     - detailed placement, setup repair
+     - +0.007
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - cts-7
+     - as place-12
+     - clock tree, setup and hold repair
+     - +0.026
+     - 0.0
+     - +0.032 (fast)
+     - n/a
+     - n/a
+     - n/a
+   * - route-8
+     - as place-12
+     - global route and repair_design, stopped (DPL-0017)
+     - n/a
+     - n/a
+     - n/a
+     - 12
+     - n/a
+     - n/a
+
 Records
 -------
 
@@ -188,3 +227,5 @@ Records
    route-5
    route-6-checks
    route-7
+   eco-1
+   route-8

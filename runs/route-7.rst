@@ -171,16 +171,66 @@ setup, slow (flow extraction, nominal RC)  -2.377 ns, TNS -38.3 ns
 hold, slow / fast                          -0.727 ns / -0.664 ns
 =========================================  ================================
 
-Route-6 read -7.391 ns of setup (TNS -2,743 ns) on the same extraction. ``make
-signoff`` was running on this database when the record was written.
+Route-6 read -7.391 ns of setup (TNS -2,743 ns) on the same extraction.
+
+Sign-off run
+------------
+
+``make signoff`` on route-7 (clean checkout at commit 94b57f8, eight threads) ran the
+sign-off command in func with power from the func workload. The detailed DRC and LVS
+decks were cut off by the end of a session and ran again with ``signoff run --only
+drc,lvs`` on the same database; the shift IR case ran with ``-D power_case=shift``.
+
+==========  ======================================================================
+Check       Result
+==========  ======================================================================
+drc         passes (3 of 3 items, 2,237 s)
+lvs         one short, VDD with ``ring.merge.pair_reduced[179]`` (the router's short);
+            the other 9 items pass, so the rails under the banks (route-6) are gone
+grid        passes
+ir, func    VDD 0.96 % (11.5 mV), VSS 0.80 % (9.6 mV); the limit is 1.6 %
+ir, shift   VDD 0.85 % (10.2 mV), VSS 0.75 % (9.0 mV), 67.6 mW
+antenna     319 nets, worst ratio 344 on Metal4 against 200
+slack       setup -3.125 ns (func, slow), an ``sg13g2_a21oi_1`` on a 515 fF net;
+            hold -0.755 ns (func, slow) at bank 0 of pair 1's write data; recovery
+            -1.129 ns from ``rst_core_n`` in capture; hold -0.312 ns from
+            ``scan_in[0]`` in shift
+electrical  75 pins over the slew limit and 26 over the capacitance limit (func, slow),
+            worst 7.307 ns at ``clocks.group[3].gate.latch_gate/GATE``
+clocks      7 of 6,382 clock pins over 150 ps at the typical corner (worst 251 ps)
+routing     the one short
+==========  ======================================================================
+
+The other checks (lock, design, size, structure, bench, equiv, crossings, placement,
+coverage, parasitics, corners, macros, gatesim, exceptions, power, sdc, constrained,
+rtl, mutants) pass.
+
+Own checks on route-7's netlist
+-------------------------------
+
+Run from the same checkout on ``final.odb`` and the views' SPEF:
+
+===============  ===========================================================
+Check            Result
+===============  ===========================================================
+scan shift       65 passed: 16 chains of 395 to 402 flops
+four-state       24 passed
+shift edges      8 passed; smallest gap 8.474 ns (groups 2 to 3, slow)
+memory BIST      38 passed; the faulty model fails bank 9 alone
+clock trees      fails: the register tree is 0.441 ns early against the core
+                 trees' mean at the slow corner (0.325 ns fast), limit 0.150 ns
+===============  ===========================================================
 
 Open
 ----
 
-- The trees must be balanced again on global-route parasitics, or their trunks routed
-  ahead of the signals on reserved tracks, before hold repair at global route.
+- The trees drift between each estimate and the next: on global-route parasitics
+  core2 read 5.21 ns, and on the extraction its subtrees read 3.88 to 4.30 ns (nominal
+  RC, slow cells), so padding on global-route parasitics would unbalance the routed
+  trees. The change stage balances them on the extraction instead.
 - The global route's overflow in the channels of pairs 2 and 3 changes from run to run
   of the same database (18 to 75 units), so a limit on it passes or stops the stage by
   chance. The mouths of those channels need more room or fewer crossings.
-- The sign-off run on route-7 (DRC, LVS, grid, IR and the rest) and the own checks on
-  its netlist are still to come.
+- The register tree's match with the core trees, and the skew inside the spine
+  subtrees (up to 0.83 ns in core0), which padding at a subtree's root does not
+  change.
