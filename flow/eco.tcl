@@ -76,6 +76,7 @@ proc add_antenna_diodes {block report label} {
   close $stream
   set master [[ord::get_db] findMaster sg13g2_antennanp]
   set added 0
+  set serial 0
   dict for {pin net_name} $pins {
     set slash [string last / $pin]
     set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
@@ -83,7 +84,10 @@ proc add_antenna_diodes {block report label} {
     if {$inst eq "NULL" || $net eq "NULL"} {
       continue
     }
-    set diode [odb::dbInst_create $block $master antenna_${label}_$added]
+    while {[$block findInst antenna_${label}_$serial] ne "NULL"} {
+      incr serial
+    }
+    set diode [odb::dbInst_create $block $master antenna_${label}_$serial]
     lassign [$inst getLocation] x y
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
@@ -140,7 +144,6 @@ proc route_changes {masters drc_report} {
   }
   utl::info FLW 121 "[dict size $touched] nets to route again"
   global_route -end_incremental -allow_congestion
-  route_global
 
   filler_placement $fillers
   global_connect
@@ -167,13 +170,16 @@ proc route_changes {masters drc_report} {
   route_detailed $drc_report
 }
 
-# global route of every net from scratch
+# global route of every net from scratch (ECO_RESUME=groute)
 # The incremental router's routes of the changed nets took long ways round the congested
-# channel mouths: on eco-1, 92 nets had guides spanning more than twice, and over 200 um
-# beyond, the box of their pins, one of them 3.5 mm beyond it (a 1.49 pF net on the worst
-# setup path), where the route stage's own global route had 48 such nets and 1.3 mm at
-# most. The guides are therefore made again by a full global route, as the route stage
-# makes them.
+# channel mouths on eco-1, under the placement's layer derating: 92 nets had guides
+# spanning more than twice, and over 200 um beyond, the box of their pins, one of them
+# 3.5 mm beyond it (a 1.49 pF net on the worst setup path), where the route stage's own
+# global route had 48 such nets and 1.3 mm at most. Eco-2 made every guide again with the
+# route stage's derating; its detailed route came out clean, but every net moved, and
+# setup missed by 3.8 ns on nets that the repair had not seen long. The stage now keeps
+# the incremental route, under the route stage's derating, so that unchanged nets keep
+# their guides; the full route stays for trials.
 proc route_global {} {
   global reports
   global_route -congestion_iterations 20 -congestion_report_file $reports/eco_congestion.rpt -allow_congestion
@@ -205,6 +211,12 @@ set block [ord::get_db_block]
 channel_layout $block
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+
+# horizontal layers at routing, as the route stage sets them
+# With the placement's derating the full global route of eco-2 gave 1,112 overflowed
+# gcells, against 73 in the route stage's last global route of route-7.
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal5 0.0
 
 # plain fill, as in the route stage
 set fillers {}

@@ -229,6 +229,9 @@ proc pad_synchronizers {label target} {
     }
     set index 0
     dict for {net_name loads} $by_net {
+      if {[lindex [clock_arrival $loads slow] 0] >= $target - 0.04} {
+        continue
+      }
       lassign [[sta::sta_to_db_inst [get_cells -of_objects [lindex $loads 0]]] getLocation] x y
       set name clock_pad_${label}_${synchronizer}_${index}_root
       set root [insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $loads \
