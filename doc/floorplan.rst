@@ -165,7 +165,9 @@ need them: ``check_antennas`` lists every gate pin over a ratio, and an
 it has one. The new cells are legalized with every unchanged cell locked, and every
 signal net is routed again. On route-7 (eco-1) this put 336 diodes at the 336 pins of
 the 314 nets over the rules, and 94 nets broke the rules after the new routes, where
-route-7 had 319 in its sign-off run.
+route-7 had 319 in its sign-off run. Eco-2 put 350 diodes and, with every guide made
+again, ended with 203 nets over the rules: diodes placed for one set of routes protect
+little once the nets take others.
 
 Wire parasitics
 ---------------

@@ -214,6 +214,16 @@ Area is standard-cell area without the banks.
      - n/a
      - n/a
 
+   * - eco-2
+     - as place-11
+     - change stage on route-7, full global and detailed route, sign-off run
+     - -3.614
+     - -896.1
+     - -0.039 (fast)
+     - 30 gcells
+     - 0
+     - 852,508 (banks excluded)
+
 Records
 -------
 
@@ -229,3 +239,4 @@ Records
    route-7
    eco-1
    route-8
+   eco-2

@@ -13,10 +13,10 @@ shift current.
 
 ![routed design, banks grey, bank-pair channels orange](runs/route.png)
 
-Routed design (run route-7), cells coloured by unit: two columns of eight
-banks, each pair's logic fenced into its channel (orange) with buffers at
-the channel mouths, the bank merge in a square at mid-spine (red), the other
-units in the spine, pins north and west.
+Routed design after the change stage (run eco-2), cells coloured by unit:
+two columns of eight banks, each pair's logic fenced into its channel
+(orange) with buffers at the channel mouths, the bank merge in a square at
+mid-spine (red), the other units in the spine, pins north and west.
 
 ## Targets and measured results
 
@@ -29,36 +29,36 @@ units in the spine, pins north and west.
 | core outline | (cell area + 2.40 mm2) / 0.53 at 1.5:1 | 2,897.3 x 1,931.6 um (die 2,917.4 x 1,954.3 um) | place-11 |
 | setup at the slow corner, placed | WNS no worse than -0.43 ns | -0.014 ns (ideal clocks, fitted wire parasitics) | place-11 |
 | setup and hold after the clock tree | no negative slack | setup +0.024 ns slow, hold +0.022 ns fast (placement parasitics) | cts-6 |
-| clk_reg tree against clk_core trees | within 0.15 ns | 3.492 against 3.372 to 3.409 ns slow, mean (placement parasitics); 4.208 against 3.918 to 5.207 ns on global-route parasitics | cts-6, route-7 |
+| clk_reg tree against clk_core trees | within 0.15 ns | 0.011 ns early at the slow corner, 0.161 ns early at the fast one (fails there); route-7 read 0.441 ns early, eco-1 0.848 ns late | eco-2 |
 | scan groups | largest at most 1.04 x smallest, none over 27% | 1.015, 25.2% | place-8 |
 | scan chains | 16, lengths within 5% | 16, 395 to 402 flops (1.8%) | place-11 |
-| shift edges of different groups | at least 7 ns apart | 7.149 ns slow, 8.959 ns fast, smallest gap (extracted) | route-6 |
-| scan shift through every chain, final netlist | every chain shifts | 16 chains flushed, loaded, captured and unloaded | route-6 |
-| memory BIST, final netlist | all banks pass, a faulty bank fails alone | passes; bank 9 with a stuck bit fails alone | route-6 |
-| global routing | no overflow | 18 to 25 units at bank pin edges and 0 to 4 elsewhere on the first routes of route-7 and its trials; 47 and 28 after timing repair | route-7 |
-| detailed routing | no DRC | 1 router violation (a short) after 60 iterations; route-6 had none | route-7 |
-| antenna rules | no violation | 319 nets over the rules (flow check), not repaired; route-6 had 446 | route-7 |
-| setup and hold at global route | no negative slack | setup -3.456 ns slow, hold -0.720 ns slow, -0.556 ns fast on the last route (hold met before that route moved the trees) | route-7 |
-| setup and hold, routed, flow extraction (func) | no negative slack | setup -2.377 ns slow (TNS -38.3), hold -0.727 ns slow, -0.664 ns fast; route-6 read -7.391 ns (TNS -2,743) | route-7 |
-| setup and hold, all modes, both corners, routed | no negative slack | func, from `signoff run` on route-6: setup -8.55 ns slow, -1.18 ns typical; hold -1.30 ns slow, -0.44 ns fast; recovery -1.68 ns slow | route-6 |
-| static IR drop, func and shift at 1.25 x power | 2% per rail | not judged | |
+| shift edges of different groups | at least 7 ns apart | 8.634 ns slow, 9.227 ns fast, smallest gap (extracted) | eco-2 |
+| scan shift through every chain, final netlist | every chain shifts | 16 chains flushed, loaded, captured and unloaded (65 checks) | eco-2 |
+| memory BIST, final netlist | all banks pass, a faulty bank fails alone | passes; bank 9 with a stuck bit fails alone | eco-2 |
+| global routing | no overflow | 18 to 25 units at bank pin edges and 0 to 4 elsewhere on the first routes of route-7; 47 and 28 after timing repair; 30 overflowed gcells in eco-2's global route | route-7, eco-2 |
+| detailed routing | no DRC | 0 router violations; route-7 had 1 short | eco-2 |
+| DRC and LVS (sign-off decks) | clean | DRC passes (862 KLayout rules); LVS passes (224,044 instances, 52,038 nets) | eco-2 |
+| antenna rules | no violation | 203 nets (eco-1 94, route-7 319) | eco-2 |
+| setup, all modes, routed | no negative slack | -3.614 ns func slow (556 endpoints), -2.086 ns shift slow; recovery -0.500 ns func slow | eco-2 |
+| hold, all modes, routed | no negative slack | slow and typical met; fast -0.039 ns func (20 endpoints), -0.033 ns shift (10) | eco-2 |
+| slew and capacitance | within the Liberty limits | 117 pins over the slew limit and 39 over the capacitance limit (func, slow) | eco-2 |
+| clock-pin slew | at most 150 ps (typical) | 6 of 6,382 pins over, worst 329 ps | eco-2 |
+| static IR drop, func and shift at 1.25 x power | 2% per rail (sign-off: 1.6% at the workload's power) | func: VDD 0.97%, VSS 0.81%; shift (68.3 mW): VDD 0.85%, VSS 0.75% | eco-2 |
 
-Place-11, cts-6 and route-7 come from one clean checkout. `make signoff`
-at commit ec2531e built synthesis to the clock tree. After the route stage
-stopped there on global-route overflow, the checkout was moved on to commit
-7b1d574, whose stage inputs up to the tree are the same, and `make signoff`
-ran the route stage again. Its hold repair had not converged after 35
-minutes and was stopped. The stage was then resumed by hand
-(`ROUTE_RESUME=design`) from its database after repair_design, at commit
-69f0ef0 (stopped on overflow after timing repair) and at commit 94b57f8,
-which routed to the end. `make signoff` was running on that database at this
-commit, and its sign-off and own-check results are not in these figures.
-The route-6 figures come from an earlier clean checkout
-(place-10, cts-5, route-6 at commits fa59d12 and 7c4c3aa) and its sign-off
-run in func, which stopped before DRC and IR. The own checks on route-6's
-netlist are recorded in runs/route-6-checks.rst. place-8 and cts-1 are
-earlier runs, recorded with the others in [runs/](runs/index.rst). Bench
-figures are from the RTL at the same commits, which has not changed since.
+Eco-2 is the change stage (`flow/eco.tcl`) run by hand on route-7's routed
+database, in two parts: the change up to its legalized database at commit
+479f14c (`ECO_STOP=placed`), then a full global route under the route
+stage's layer derating and the detailed route (`ECO_RESUME=groute` of
+commit 135a511). Its GDS, views, sign-off run and own checks were made by
+hand from that database with the flow's scripts. Route-7 comes from one
+clean checkout: `make signoff` at commit ec2531e built synthesis to the
+clock tree (place-11, cts-6); the route stage ran again at 7b1d574 and was
+resumed by hand (`ROUTE_RESUME=design`) at 69f0ef0 and 94b57f8, which
+routed to the end. A later clean checkout at commit 0ef880b, run with
+`make signoff` at six threads, stopped in the route stage on a legalization
+failure (route-8), so no single `make signoff` has yet built every stage.
+The records are in [runs/](runs/index.rst). Bench figures are from the RTL,
+which has not changed since the freeze.
 
 ## RTL freeze
 
@@ -75,30 +75,28 @@ with its vectors, the full RTL at 4 lanes, the self-checking testbench (11
 runs, all passing), coverage and mutation checks (30 of 30 and 18 of 20
 mutants caught), constraints per mode, the flow through placement with scan
 replacement and chain stitching, the clock tree with setup and hold met on
-placement parasitics, and the project's own checks on a routed netlist (scan
-shift, four-state reset, shift edges and memory BIST pass on route-6, the
-clock-tree match fails there).
+placement parasitics, a routed database judged by every check of `signoff
+run` in func, shift and capture at three corners, with the shift IR case,
+and the project's own checks on its netlist. On eco-2 these pass: DRC, LVS,
+routing, grid, IR in both cases, equivalence, crossings, gate-level
+simulation, power, constraints, exceptions and the rest of the structural
+checks.
 
-Open: closure, and a sign-off run that reaches every check. Since route-6
-every stage estimates wires with resistance and capacitance fitted to an
-extracted design (the LEF's capacitance is about half), each clock gate and
-root selector drives one `sg13g2_buf_16`, and the rows stop at the banks,
-which is meant to clear route-6's LVS faults. On these estimates the trees
-meet setup and hold on placement parasitics, but on global-route parasitics
-they drift apart by up to 1.3 ns, because their trunks run through the
-congested channel mouths, and setup misses by 3.07 ns at global route. The
-global route leaves 18 to 75 units of single overflow in the channels of
-pairs 2 and 3 and at their mouths, changing from run to run. Route-7 routes
-to one router violation, with 319 antenna nets and setup at -2.377 ns on the
-flow's extraction. Its `signoff run` was in progress at this commit: lock,
-design, size, structure, bench, equivalence, crossings, placement, coverage,
-parasitics, corners and grid had passed (grid failed on route-6). Route-6,
-judged before, failed antenna, electrical, slack and LVS there, and its DRC
-and IR were never reached. The change stage on the
-routed database (`flow/eco.tcl`, `make eco` or `ECO=1`) has not been run
-through. The cell count is 14% over the planned 31,000. Reset-to-Q paths
-from the core reset into the register domain are 1.64 ns late when clear
-arcs are timed (cts-1). The design is not signed off; open items stand in
+Open: closure. The trees, balanced on placement parasitics, drift apart by
+up to 0.7 ns once routed; the change stage pads them again on the flow's
+extraction, which brought hold from -0.755 ns to met at the slow corner and
+-0.039 ns at the fast one. Setup does not converge: every signal net is
+routed again in the change stage (the detailed router stops with DRT-1010
+on wires it kept), and nets that the repair saw short come back long, so
+setup reads -3.614 ns where route-7 read -3.125 ns, and slew and
+capacitance faults rise the same way, while antenna faults fall from 319 to
+203. The gate enables, which neither repair
+pass mends, got buffers in eco-2. The route stage itself stopped on a
+legalization failure in a clean checkout at six threads (route-8), so the
+single `make signoff` from a clean checkout has not been achieved. The cell
+count is 14% over the planned 31,000. Reset-to-Q paths from the core reset
+into the register domain are 1.64 ns late when clear arcs are timed
+(cts-1). The design is not signed off; open items stand in
 `signoff/pending`.
 
 ## Tools
@@ -115,8 +113,8 @@ and the IHP SG13G2 PDK under `$PDK_ROOT`.
 | `make bench` | the eleven testbench runs in Verilator |
 | `make unit-tests` | unit tests of the ring buffer, lanes, peak detection and BIST |
 | `make place` | synthesis, floorplan, scan replacement, grid and placement |
-| `make final` | placement, clock tree, routing, GDS and the hand-off views (with `ECO=1`, the change stage `flow/eco.tcl` on the routed database before GDS) |
-| `make eco` | the change stage alone: repair on the extracted routed database, legalization of new cells, routing of their nets |
+| `make final` | placement, clock tree, routing, the change stage `flow/eco.tcl` on the routed database (left out with `ECO=0`), GDS and the hand-off views |
+| `make eco` | the change stage alone: tree balance and repair on the extracted routed database, antenna diodes, legalization of new cells, a new global and detailed route (`ECO_STOP=placed` and `ECO_RESUME=route` or `groute` split it) |
 | `make signoff` | `make final`, then `signoff run` in both IR cases and the checks on the final netlist (scan shift, four-state reset, shift edges, BIST, clock trees) |
 | `make self-tests` | the final-netlist checks on bad inputs, on the clock-tree database |
 
