@@ -223,6 +223,15 @@ Area is standard-cell area without the banks.
      - 30 gcells
      - 0
      - 852,508 (banks excluded)
+   * - eco-3
+     - as place-11
+     - change stage on eco-2, incremental guides, sign-off run
+     - -3.635
+     - -567.9
+     - -0.034 (fast)
+     - n/a
+     - 0
+     - n/a
 
 Records
 -------
@@ -240,3 +249,4 @@ Records
    eco-1
    route-8
    eco-2
+   eco-3
