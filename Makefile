@@ -141,12 +141,13 @@ ci:
 final_spef = SPEF_SLOW=$(FLOW_BUILD)/views/tbd_integrator_slow.spef SPEF_FAST=$(FLOW_BUILD)/views/tbd_integrator_fast.spef
 
 # full sign-off from a clean checkout: every stage to GDS, the command in both IR cases, and the own checks
+# The func run writes its figures to runs/signoff.csv (--record).
 # Every step runs even when an earlier one fails, and the target fails if any did; the
 # failed steps are listed at the end.
 signoff: final
 	@failed=""; \
 	step() { echo "== $$1"; shift; "$$@" || failed="$$failed $$name"; }; \
-	name=signoff-func; step "$$name" signoff run signoff/tbd_integrator.toml -j $(NUM_THREADS) --out build/signoff/tbd_integrator-func; \
+	name=signoff-func; step "$$name" signoff run signoff/tbd_integrator.toml -j $(NUM_THREADS) --record --out build/signoff/tbd_integrator-func; \
 	name=signoff-shift-ir; step "$$name" signoff run signoff/tbd_integrator.toml -j $(NUM_THREADS) -D power_case=shift -D power_workload=test=shift \
 	  --only power,ir --out build/signoff/tbd_integrator-shift; \
 	name=scan-shift; step "$$name" bash scripts/scan_shift_sim.sh $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/scan_chains.txt; \

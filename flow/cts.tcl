@@ -22,7 +22,7 @@ channel_layout $block
 join_driver_fences $block
 isolate_channels $block
 settle_cells $block
-detailed_placement
+legalize
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # clock gates (gate_names in trees.tcl)
@@ -69,7 +69,7 @@ dict for {tree driver} $gates {
     [expr {$y / double($dbu)}] [llength $xs]]
 }
 settle_cells $block
-detailed_placement
+legalize
 
 # drivers
 # An sg13g2_lgcp_1 gate or an sg13g2_mux2_2 root selector cannot drive the long nets
@@ -100,7 +100,7 @@ dict for {tree driver} $gates {
   dict set drive_nets $tree [[[sta::sta_to_db_inst $drive] findITerm X] getNet]
 }
 settle_cells $block
-detailed_placement
+legalize
 foreach inst $root_drives {
   $inst setPlacementStatus FIRM
 }
@@ -170,7 +170,7 @@ dict for {tree driver} $gates {
   utl::info FLW 67 "$tree enters [llength $pairs] channels"
 }
 settle_cells $block
-detailed_placement
+legalize
 
 # clock trees
 # Liberty limits every net to a fanout of 8, clock nets too, so leaf clusters hold at
@@ -198,7 +198,7 @@ clock_tree_synthesis \
   -repair_clock_nets
 repair_clock_nets
 settle_cells $block
-detailed_placement
+legalize
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -267,7 +267,7 @@ set core_target [expr {max([latest_subtree $core_trees], [tree_mean bank] + $ban
 pad_subtrees $core_trees $core_target
 utl::info FLW 66 [format "core and register trees padded to %.3f ns" $core_target]
 settle_cells $block
-detailed_placement
+legalize
 
 # tree report
 proc report_trees {file} {
@@ -302,7 +302,7 @@ unset_dont_use sg13g2_dlygate4sd3_1
 repair_timing -hold -hold_margin 0.03 -verbose
 set_dont_use sg13g2_dlygate4sd3_1
 settle_cells $block
-detailed_placement
+legalize
 optimize_mirroring
 check_placement -verbose
 

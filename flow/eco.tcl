@@ -116,7 +116,7 @@ proc route_changes {masters drc_report} {
     }
   }
   settle_cells $block
-  detailed_placement
+  legalize
   foreach inst $unchanged {
     $inst setPlacementStatus PLACED
   }

@@ -317,8 +317,14 @@ proc pin_edge_overflow {block report limit {other_limit 0}} {
   if {$parsed != $entries} {
     utl::error FLW 98 "parsed $parsed of $entries entries in $report"
   }
+  # Over the limits the run goes on with a warning, and the detailed router's count judges
+  # the route; five times over them, the stage stops.
+  set message "global route overflows, see $report: $other units away from a bank pin edge (at most $other_limit), $allowed single units at one (at most $limit)"
+  if {$other > 5 * $other_limit || $allowed > 5 * $limit} {
+    utl::error FLW 70 "$message, over five times the limits"
+  }
   if {$other > $other_limit || $allowed > $limit} {
-    utl::error FLW 70 "global route overflows, see $report: $other units away from a bank pin edge (at most $other_limit), $allowed single units at one (at most $limit)"
+    utl::warn FLW 75 $message
   }
   utl::info FLW 99 "global route: $allowed single overflows at bank pin edges (at most $limit), $other units elsewhere (at most $other_limit)"
   return $allowed

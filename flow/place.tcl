@@ -120,7 +120,7 @@ join_driver_fences $block
 isolate_channels $block
 set_placement_padding -global -left 0 -right 0
 settle_cells $block
-detailed_placement
+legalize
 
 # setup repair with ideal clocks, hold waits for the tree
 estimate_parasitics -placement
@@ -128,7 +128,7 @@ repair_timing -setup -skip_pin_swap -verbose
 join_driver_fences $block
 isolate_channels $block
 settle_cells $block
-detailed_placement
+legalize
 optimize_mirroring
 check_placement -verbose
 check_power_grid -net VDD

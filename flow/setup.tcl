@@ -83,6 +83,32 @@ proc stage_settings {} {
   set_global_routing_layer_adjustment TopMetal1 1.0
 }
 
+# legalization
+# The legalizer places a fence's cells one by one, each within 500 sites and 100 rows of
+# where it stands. When one finds no site it starts the whole fence again from the
+# fence's corners, each cell within the same reach of its nearest corner, and stops
+# (DPL-0017) when one finds none there. Route-8 stopped so in pair 2's channel, whose
+# fence was 41 to 46% full. A failed legalization leaves the database as it was, so it
+# is tried again with a wider reach, in microns, which the corner start then also gets.
+proc legalize {} {
+  set reaches {default {600 800} {3000 2000}}
+  foreach reach $reaches {
+    if {$reach eq "default"} {
+      set failed [catch {detailed_placement} message]
+    } else {
+      set failed [catch {detailed_placement -max_displacement $reach} message]
+    }
+    if {!$failed} {
+      if {$reach ne "default"} {
+        utl::info FLW 141 "legalized with a reach of $reach um"
+      }
+      return
+    }
+    utl::warn FLW 140 "legalization with a reach of $reach failed: $message"
+  }
+  utl::error FLW 142 "legalization failed at every reach ($reaches)"
+}
+
 # longest wire that repair leaves unbuffered, in um
 # Route-6's slowest paths crossed the die through single buffers on 1 to 2 mm nets.
 # The resizer's own optimum is over 3 mm, so the limit only breaks up the longest nets.
