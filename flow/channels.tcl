@@ -363,14 +363,24 @@ proc join_driver_fences {block} {
 
 # cells off their ground
 # Repair and the tree builder place buffers at Steiner points, which can lie over a bank,
-# where the legalizer finds no row nearby. A cell in a fence is moved into its fence, a
-# free cell inside a channel joins that channel's fence, and a free cell over a column
-# is moved sideways out of it.
+# where the legalizer finds no row nearby. A free cell inside a channel joins that
+# channel's fence, a cell in a fence is moved wholly into its fence, and a free cell over a
+# column is moved sideways out of it.
+# The legalizer searches for a fence cell's site only inside the fence, outward from where
+# the cell stands, so a cell that starts two sites or rows outside its fence finds none.
+# The legalizer then places the whole fence again from its corners: in the place stage of
+# one clean checkout, 6 buffers that had joined channel 1's fence with their centres
+# inside it and their edges over it left that channel's cells in two heaps at its ends
+# (6,180 units of overflow at the first global route), and route-8 stopped on such a
+# start (DPL-0017). Fence cells are therefore kept one site and one row inside the fence.
 proc settle_cells {block} {
   global channel_boxes column_boxes
   set dbu [$block getDbUnitsPerMicron]
   set halo [expr {round(8.0 * $dbu)}]
   set core [$block getCoreArea]
+  set site [[lindex [$block getRows] 0] getSite]
+  set margin_x [$site getWidth]
+  set margin_y [$site getHeight]
   set moved 0
   set joined 0
   foreach inst [$block getInsts] {
@@ -385,21 +395,22 @@ proc settle_cells {block} {
     set cy [expr {([$box yMin] + [$box yMax]) / 2}]
     set group [$inst getGroup]
 
+    if {$group eq "NULL"} {
+      set pair [channel_of $cx $cy]
+      if {$pair >= 0} {
+        set group [$block findGroup channel_$pair]
+        $group addInst $inst
+        incr joined
+      }
+    }
     if {$group ne "NULL"} {
       set fence [lindex [[$group getRegion] getBoundaries] 0]
-      set x [expr {min(max([$box xMin], [$fence xMin]), [$fence xMax] - $width)}]
-      set y [expr {min(max([$box yMin], [$fence yMin]), [$fence yMax] - $height)}]
+      set x [expr {min(max([$box xMin], [$fence xMin] + $margin_x), [$fence xMax] - $width - $margin_x)}]
+      set y [expr {min(max([$box yMin], [$fence yMin] + $margin_y), [$fence yMax] - $height - $margin_y)}]
       if {$x != [$box xMin] || $y != [$box yMin]} {
         $inst setLocation $x $y
         incr moved
       }
-      continue
-    }
-
-    set pair [channel_of $cx $cy]
-    if {$pair >= 0} {
-      [$block findGroup channel_$pair] addInst $inst
-      incr joined
       continue
     }
     dict for {column column_box} $column_boxes {

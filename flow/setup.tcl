@@ -87,11 +87,21 @@ proc stage_settings {} {
 # The legalizer places a fence's cells one by one, each within 500 sites and 100 rows of
 # where it stands. When one finds no site it starts the whole fence again from the
 # fence's corners, each cell within the same reach of its nearest corner, and stops
-# (DPL-0017) when one finds none there. Route-8 stopped so in pair 2's channel, whose
-# fence was 41 to 46% full. A failed legalization leaves the database as it was, so it
-# is tried again with a wider reach, in microns, which the corner start then also gets.
+# (DPL-0017) when one finds none there. settle_cells (channels.tcl) keeps fence cells
+# inside their fences, which removes the cause seen so far. A failed legalization leaves
+# the database as it was, so it is tried again with a wider reach, in microns; a fence
+# cell moved further than 150 um is reported, since it shows a fence started from its
+# corners.
 proc legalize {} {
+  set block [ord::get_db_block]
+  set before {}
+  foreach group [$block getGroups] {
+    foreach inst [$group getInsts] {
+      dict set before $inst [$inst getLocation]
+    }
+  }
   set reaches {default {600 800} {3000 2000}}
+  set done 0
   foreach reach $reaches {
     if {$reach eq "default"} {
       set failed [catch {detailed_placement} message]
@@ -102,11 +112,29 @@ proc legalize {} {
       if {$reach ne "default"} {
         utl::info FLW 141 "legalized with a reach of $reach um"
       }
-      return
+      set done 1
+      break
     }
     utl::warn FLW 140 "legalization with a reach of $reach failed: $message"
   }
-  utl::error FLW 142 "legalization failed at every reach ($reaches)"
+  if {!$done} {
+    utl::error FLW 142 "legalization failed at every reach ($reaches)"
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set far 0
+  set worst 0
+  dict for {inst location} $before {
+    lassign $location x0 y0
+    lassign [$inst getLocation] x1 y1
+    set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+    set worst [expr {max($worst, $distance)}]
+    if {$distance > 150} {
+      incr far
+    }
+  }
+  if {$far > 0} {
+    utl::warn FLW 143 [format "%d fence cells moved over 150 um in legalization (at most %.1f um): a fence may have been placed from its corners" $far $worst]
+  }
 }
 
 # longest wire that repair leaves unbuffered, in um
