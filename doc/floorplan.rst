@@ -88,9 +88,15 @@ fences take effect only through a ``dbGroup`` of each region.
 Placement also cuts the rows over each column back to the bank halos, between the pairs
 and between a column and the core edge, since a cell there reaches no channel without
 crossing a bank. Placement blockages would serve as well, but global placement counts
-them into every fence and then diverges. Before each legalization, a cell of a fence is
-moved into its fence, a free cell inside a channel (a clock or hold buffer) joins that
-channel's fence, and a free cell over a column is moved sideways out of it.
+them into every fence and then diverges. Before each legalization, a free cell inside a
+channel (a clock or hold buffer) joins that channel's fence, every cell of a fence is
+moved wholly inside its fence, one site and one row clear of its edges, and a free cell
+over a column is moved sideways out of it. The legalizer looks for a fence cell's site
+only inside the fence, outward from where the cell stands, so a cell that starts two
+sites or rows outside finds none; the legalizer then places the whole fence from its
+corners, which left one channel's cells in two heaps at its ends (place-13, 6,180 units
+of overflow at the first global route), or stops (DPL-0017, route-8). The legalization
+reports any fence cell that it moves over 150 um.
 
 Channel mouths
 --------------
@@ -138,11 +144,23 @@ loads all lie in it, merges the further entries of one signal into the same chan
 the first, and removes the buffers that this leaves without a load. It fails if any net is
 left without a load. The global route may then end with up to 80 single overflows on the
 gcell just inside a bank's pin edge, where the access point of a pin falls on a track of
-the bank's gcell, and with up to 40 units of overflow elsewhere. More stops the flow. The
-detailed router is left to resolve these. The first global routes of cts-6 end with 18
+the bank's gcell, and with up to 40 units of overflow elsewhere. More is reported, and
+five times more stops the flow. The detailed router is left to resolve these. The first global routes of cts-6 end with 18
 to 25 of the first kind and 0 to 4 units elsewhere, and the route after timing repair
 has given 47 and 28, all in the channels of pairs 2 and 3 and at their mouths. The
 count changes from run to run of the same database.
+
+Each global route from scratch takes the congested nets through the mouths round new
+detours, so timing repaired on one route does not hold on the next: route-10 read
+setup -0.527 ns after repair and -3.848 ns on the route from scratch after it. After
+its last route from scratch the route stage therefore repairs in three rounds on the
+kept routes: ``repair_design`` with 20% margins on slew and capacitance and
+``repair_timing`` with a 0.1 ns setup margin on the routes, legalization, and a new
+route of the changed nets only (incremental global routing). The mouth pass does not
+run in these rounds. On route-10's database this read setup -2.639 ns (TNS -21.0 ns)
+and hold -0.309 ns at the fast corner at the stage's last global route, against
+-3.848 ns (TNS -495.5 ns) and -0.511 ns; it has not yet been carried to a routed
+database.
 
 Antennas
 --------

@@ -119,6 +119,32 @@ if {$resume in {"" design}} {
   repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2 -verbose
   set_dont_use sg13g2_dlygate4sd3_1
   reroute_after_repair
+
+  # repair on the routes that the detailed router will follow
+  # A global route from scratch takes congested nets round new detours, so the repair
+  # above does not survive the reroute after it: route-10 read setup -0.527 ns after the
+  # repair and -3.848 ns on the new route. Here the routes are kept, and each round
+  # repairs on them, legalizes and routes only the changed nets again (incremental global
+  # routing), with margins of 20% on slew and capacitance and 0.1 ns on setup against
+  # the next round's detours. On route-10's global-route database, routed again from
+  # scratch (-3.999 ns, TNS -312.8 ns), one round without margins gave -2.982 ns (TNS
+  # -50.7 ns); on that result, routed from scratch again (-3.432 ns, TNS -329.9 ns),
+  # three rounds with the margins gave -2.093, -0.787 and -0.529 ns (TNS -11.3 ns).
+  # The mouth pass needs placement parasitics and a route from scratch, so it does not
+  # run here.
+  for {set round 1} {$round <= 3} {incr round} {
+    global_route -start_incremental -allow_congestion
+    repair_design -max_wire_length $max_wire_length -slew_margin 20 -cap_margin 20
+    repair_timing -setup -skip_pin_swap -repair_tns 100 -setup_margin 0.1
+    settle_cells $block
+    legalize
+    file delete $congestion
+    global_route -end_incremental -congestion_report_file $congestion -allow_congestion
+    pin_edge_overflow $block $congestion {*}$overflow_limits
+    estimate_parasitics -global_routing
+    utl::info FLW 76 [format "incremental repair round %d: setup %.3f ns slow, hold %.3f ns fast" $round \
+      [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min]]
+  }
   write_db $build/7_groute_timing.odb
 
   # antennas
@@ -132,6 +158,11 @@ if {$resume in {"" design}} {
   report_paths groute
   report_wire_length -global_route -summary > $reports/groute_wire_length.txt
   write_db $build/7_groute.odb
+  # ROUTE_STOP=groute ends the stage here, to judge a change at global route
+  if {[info exists ::env(ROUTE_STOP)] && $::env(ROUTE_STOP) eq "groute"} {
+    utl::info FLW 77 "stopped before the detailed route"
+    exit
+  }
 } else {
   # A fresh global route of the saved database does not repeat the last one exactly.
   file delete $congestion
