@@ -233,6 +233,70 @@ Area is standard-cell area without the banks.
      - 0
      - n/a
 
+   * - place-13
+     - as place-12, clean checkout at 6d63828, eight threads
+     - detailed placement, setup repair (one channel's fence placed from its corners)
+     - +0.026
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - cts-8
+     - as place-13
+     - clock tree, setup and hold repair
+     - +0.022
+     - 0.0
+     - +0.030 (fast)
+     - n/a
+     - n/a
+     - n/a
+   * - route-9
+     - as place-13
+     - first global route, stopped
+     - n/a
+     - n/a
+     - n/a
+     - 6,180
+     - n/a
+     - n/a
+   * - place-14
+     - as place-13, fence cells kept inside their fences, clean checkout at 1c7dac7, seven threads
+     - detailed placement, setup repair
+     - -0.037
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - cts-9
+     - as place-14
+     - clock tree, setup and hold repair
+     - +0.025
+     - 0.0
+     - +0.025 (fast)
+     - n/a
+     - n/a
+     - n/a
+   * - route-10
+     - as place-14
+     - detailed route
+     - -3.774
+     - -55.5
+     - -0.394 (fast)
+     - 17
+     - 0
+     - n/a
+   * - eco-4
+     - as place-14
+     - change stage, GDS, views, sign-off run, own checks (one make signoff)
+     - -6.630
+     - -2,266
+     - -0.127 (slow)
+     - n/a
+     - 1
+     - 851,193 (banks excluded)
+
 Records
 -------
 
@@ -250,3 +314,5 @@ Records
    route-8
    eco-2
    eco-3
+   route-9
+   route-10

@@ -13,54 +13,57 @@ shift current.
 
 ![routed design, banks grey, bank-pair channels orange](runs/route.png)
 
-Routed design after the change stage (run eco-3), cells coloured by unit:
-two columns of eight banks, each pair's logic fenced into its channel
-(orange) with buffers at the channel mouths, the bank merge in a square at
-mid-spine (red), the other units in the spine, pins north and west.
+Routed design of run eco-4, cells coloured by unit: two columns of eight
+banks, each pair's logic fenced into its channel (orange) with buffers at
+the channel mouths, the bank merge in a square at mid-spine (red), the other
+units in the spine, pins north and west.
 
 ## Targets and measured results
+
+Figures are from run eco-4 unless the run column says otherwise: one `make
+signoff` in a clean checkout of commit 1c7dac7 at seven threads, which built
+every stage from synthesis to the change stage, GDS and views, and ran
+`signoff run` (func with `--record`, and the shift IR case) and the own
+checks ([record](runs/route-10.rst)).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | lanes | 4 to 8 | 4 | bench workload |
 | spoke cycles over 4096/lanes | at most 32 | 23 (1,047 cycles a spoke) | bench workload |
 | video beat to score beat | at most 11 cycles | 11 | bench workload |
-| cells | about 31,000 | 35,508 after synthesis, the 16 banks included | place-11 |
-| core outline | (cell area + 2.40 mm2) / 0.53 at 1.5:1 | 2,897.3 x 1,931.6 um (die 2,917.4 x 1,954.3 um) | place-11 |
-| setup at the slow corner, placed | WNS no worse than -0.43 ns | -0.014 ns (ideal clocks, fitted wire parasitics) | place-11 |
-| setup and hold after the clock tree | no negative slack | setup +0.024 ns slow, hold +0.022 ns fast (placement parasitics) | cts-6 |
-| clk_reg tree against clk_core trees | within 0.15 ns | 0.061 ns early at the slow corner, 0.191 ns early at the fast one (fails there); route-7 read 0.441 ns early, eco-1 0.848 ns late | eco-3 |
+| cells | about 31,000 | 35,523 after synthesis, the 16 banks included; the flow's synthesis gave 35,464 to 35,539 from the same RTL in five clean checkouts | eco-4 |
+| core outline | (cell area + 2.40 mm2) / 0.53 at 1.5:1 | 2,897.3 x 1,931.6 um (die 2,917.4 x 1,954.3 um), 58.1% used after routing | eco-4 |
+| setup at the slow corner, placed | WNS no worse than -0.43 ns | -0.037 ns (ideal clocks, fitted wire parasitics) | place-14 |
+| setup and hold after the clock tree | no negative slack | setup +0.025 ns slow, hold +0.025 ns fast (placement parasitics) | cts-9 |
+| clk_reg tree against clk_core trees | within 0.15 ns | 0.435 ns late at the slow corner (fails), 0.031 ns at the fast one | eco-4 |
 | scan groups | largest at most 1.04 x smallest, none over 27% | 1.015, 25.2% | place-8 |
-| scan chains | 16, lengths within 5% | 16, 395 to 402 flops (1.8%) | place-11 |
-| shift edges of different groups | at least 7 ns apart | 8.588 ns slow, 9.279 ns fast, smallest gap (extracted) | eco-3 |
-| scan shift through every chain, final netlist | every chain shifts | 16 chains flushed, loaded, captured and unloaded (65 checks) | eco-3 |
-| memory BIST, final netlist | all banks pass, a faulty bank fails alone | passes; bank 9 with a stuck bit fails alone | eco-3 |
-| global routing | no overflow | 18 to 25 units at bank pin edges and 0 to 4 elsewhere on the first routes of route-7; 47 and 28 after timing repair; 30 overflowed gcells in eco-2's global route | route-7, eco-2 |
-| detailed routing | no DRC | 0 router violations (eco-2 also 0); route-7 had 1 short | eco-3 |
-| DRC and LVS (sign-off decks) | clean | DRC passes (862 KLayout rules); LVS passes | eco-3 |
-| antenna rules | no violation | 44 nets (eco-2 203, eco-1 94, route-7 319) | eco-3 |
-| setup, all modes, routed | no negative slack | -3.635 ns func slow (278 endpoints), -1.058 ns shift slow; recovery -0.072 ns func, -1.919 ns shift and -3.374 ns capture from rst_reg_n | eco-3 |
-| hold, all modes, routed | no negative slack | slow and typical met; fast -0.034 ns (9 endpoints) | eco-3 |
-| slew and capacitance | within the Liberty limits | 125 pins over the slew limit and 35 over the capacitance limit (func, slow) | eco-3 |
-| clock-pin slew and port skew | at most 150 ps (typical), 0.5 ns | 5 of 6,382 pins over, worst 320 ps; port skew 0.540 ns at one register | eco-3 |
-| static IR drop, func and shift at 1.25 x power | 2% per rail (sign-off: 1.6% at the workload's power) | func (87.1 mW): VDD 0.97%, VSS 0.81%; shift (68.6 mW): VDD 0.85%, VSS 0.76% | eco-3 |
+| scan chains | 16, lengths within 5% | 16, 395 to 402 flops (1.8%), one lockup latch | place-14 |
+| shift edges of different groups | at least 7 ns apart | 8.451 ns slow, 9.396 ns fast, smallest gap (extracted) | eco-4 |
+| scan shift through every chain, final netlist | every chain shifts | 16 chains flushed, loaded, captured and unloaded (65 checks) | eco-4 |
+| memory BIST, final netlist | all banks pass, a faulty bank fails alone | passes; bank 9 with a stuck bit fails alone | eco-4 |
+| global routing | no overflow | 6 units at bank pin edges and 1 elsewhere on the first route, 16 and 1 on the last | route-10 |
+| detailed routing | no DRC | 1 Metal5 short after the change stage; route-10 before it had 0 violations | eco-4 |
+| DRC and LVS (sign-off decks) | clean | DRC passes (3 of 3 items); LVS has the router's one short (eco-3 passed both) | eco-4 |
+| antenna rules | no violation | 83 nets (route-10 323 before the change stage; eco-3 44) | eco-4 |
+| setup, all modes, routed | no negative slack | -6.630 ns func slow (553 endpoints), -6.263 ns shift; recovery -1.177 ns func; best so far -3.125 ns (route-7's sign-off run) | eco-4 |
+| hold, all modes, routed | no negative slack | -0.127 ns slow, -0.069 ns fast (one or two endpoints); output hold -0.050 ns fast | eco-4 |
+| slew and capacitance | within the Liberty limits | 47 pins over the slew limit and 24 over the capacitance limit (func, slow); 9 ports unbuffered | eco-4 |
+| clock-pin slew and port skew | at most 150 ps (typical), 0.5 ns | 5 of 6,382 pins over, worst 347 ps; port skew 0.273 ns, passes | eco-4 |
+| static IR drop, func and shift at 1.25 x power | 2% per rail (sign-off: 1.6% at the workload's power) | func (86.7 mW): VDD 1.094%, VSS 0.951%; shift (68.3 mW): VDD 0.918%, VSS 0.891% | eco-4 |
 
-Eco-3 is the change stage of commit 135a511 (`flow/eco.tcl`), run once
-through by hand on eco-2's routed database; its `signoff run` ends SIGNOFF
-OPEN, every failing check on the pending list. Eco-2 was the stage run by
-hand on route-7's database in two parts: the change up to its legalized
-database at commit 479f14c (`ECO_STOP=placed`), then a full global route
-under the route stage's derating and the detailed route (`ECO_RESUME=groute`
-of commit 135a511). The GDS, views, sign-off runs and own checks of both
-were made by hand from their databases with the flow's scripts. Route-7 comes from one
-clean checkout: `make signoff` at commit ec2531e built synthesis to the
-clock tree (place-11, cts-6); the route stage ran again at 7b1d574 and was
-resumed by hand (`ROUTE_RESUME=design`) at 69f0ef0 and 94b57f8, which
-routed to the end. A later clean checkout at commit 0ef880b, run with
-`make signoff` at six threads, stopped in the route stage on a legalization
-failure (route-8), so no single `make signoff` has yet built every stage.
-The records are in [runs/](runs/index.rst). Bench figures are from the RTL,
-which has not changed since the freeze.
+The `signoff run` of eco-4 ends SIGNOFF FAIL: 23 checks pass, routing and
+LVS fail on the change stage's one short, which the pending list did not yet
+name, and record failed only because its pending row had nothing left to
+excuse. Both are settled in `signoff/pending` of this commit; antenna,
+slack, clocks and electrical fail under their pending rows. The record is
+in [runs/signoff.csv](runs/signoff.csv), written by that run. The
+route stage at this commit differs from 1c7dac7: after its last global route
+from scratch it repairs in three rounds on the kept routes (incremental
+global routing). That change was judged at global route only, on route-10's
+database (setup -2.639 ns, TNS -21.0 ns, against -3.848 ns and TNS -495.5 ns
+in route-10), and no routed database has been made with it. Earlier runs,
+made in parts or by hand, are in [runs/](runs/index.rst). Bench figures are
+from the RTL, which has not changed since the freeze.
 
 ## RTL freeze
 
@@ -77,29 +80,38 @@ with its vectors, the full RTL at 4 lanes, the self-checking testbench (11
 runs, all passing), coverage and mutation checks (30 of 30 and 18 of 20
 mutants caught), constraints per mode, the flow through placement with scan
 replacement and chain stitching, the clock tree with setup and hold met on
-placement parasitics, a routed database judged by every check of `signoff
-run` in func, shift and capture at three corners, with the shift IR case,
-and the project's own checks on its netlist. On eco-3 these pass: DRC, LVS,
-routing, grid, IR in both cases, equivalence, crossings, gate-level
-simulation, power, constraints, exceptions and the rest of the structural
-checks.
+placement parasitics, and one `make signoff` from a clean checkout (commit
+1c7dac7, eco-4) that built every stage to GDS and views, had every check of
+`signoff run` judged in func, shift and capture at three corners with the
+shift IR case, recorded its figures, and ran the own checks on the final
+netlist: scan shift, four-state reset, shift edges and BIST pass, and the
+tree match fails at the slow corner. On eco-4 these pass: DRC, grid, IR in
+both cases, port skew, equivalence, crossings, gate-level simulation, power,
+constraints, exceptions and the rest of the structural checks.
 
-Open: closure. The trees, balanced on placement parasitics, drift apart by
-up to 0.7 ns once routed; the change stage pads them again on the flow's
-extraction, which brought hold from -0.755 ns (route-7) to met at the slow
-and typical corners and -0.034 ns at the fast one. Setup does not converge:
-the detailed router stops with DRT-1010 on wires it kept, so the stage
-routes every net again, and nets whose loads changed come back long (1.23 pF
-on `control.next_word[2]` in eco-3), so setup stays near -3.6 ns against
-route-7's -3.125 ns, with over 100 pins past the slew limit. Antenna faults
-fell from 319 to 44. The test modes' recovery from `rst_reg_n` and one port
-register's clock skew fail in eco-3. The route stage itself stopped on a
-legalization failure in a clean checkout at six threads (route-8), so the
-single `make signoff` from a clean checkout has not been achieved, and no
-sign-off run is recorded in `runs/signoff.csv`. The cell count is 14% over
-the planned 31,000. Reset-to-Q paths from the core reset into the register
-domain are 1.64 ns late when clear arcs are timed (cts-1). The design is not signed off; open items stand in
+Open: closure, and the design is not signed off; open items stand in
 `signoff/pending`.
+- Setup does not converge. Repair at global route does not survive the
+  global route from scratch that follows it (route-10: -0.527 ns after
+  repair, -3.848 ns on the new route), and the change stage routes every net
+  again after a fresh global route (the workaround for the detailed router's
+  DRT-1010 on kept wires), which took setup from -3.774 ns to -6.630 ns in
+  eco-4. The route stage at this commit repairs on kept routes instead, judged
+  at global route only. Repair that keeps the routed wires in the change
+  stage is not yet written.
+- Recovery from the core reset synchronizer misses by 1.177 ns: its net is
+  buffered by repair with `sg13g2_buf_1` chains (1.8 ns slews) rather than
+  built as a tree.
+- Hold misses at one or two endpoints, antenna rules at 83 nets, slew and
+  capacitance limits at 47 and 24 pins, clock-pin slew at 5 pins; the
+  register tree is 0.435 ns late against the core trees at the slow corner.
+- Nine input ports (`clk_test`, eight `scan_in`) have no port buffer.
+- The change stage's detailed route left one Metal5 short (routing and LVS).
+- Synthesis is not repeatable: five clean checkouts of the same RTL gave
+  35,464 to 35,539 cells, so runs of one commit differ from placement on.
+  The cell count is 14% over the planned 31,000.
+- Reset-to-Q paths from the core reset into the register domain are 1.64 ns
+  late when clear arcs are timed (cts-1).
 
 ## Tools
 
@@ -115,9 +127,9 @@ and the IHP SG13G2 PDK under `$PDK_ROOT`.
 | `make bench` | the eleven testbench runs in Verilator |
 | `make unit-tests` | unit tests of the ring buffer, lanes, peak detection and BIST |
 | `make place` | synthesis, floorplan, scan replacement, grid and placement |
-| `make final` | placement, clock tree, routing, the change stage `flow/eco.tcl` on the routed database (left out with `ECO=0`), GDS and the hand-off views |
+| `make final` | placement, clock tree, routing (`ROUTE_STOP=groute` stops it before detailed routing), the change stage `flow/eco.tcl` on the routed database (left out with `ECO=0`), GDS and the hand-off views |
 | `make eco` | the change stage alone: tree balance and repair on the extracted routed database, antenna diodes, legalization of new cells, a new global and detailed route (`ECO_STOP=placed` and `ECO_RESUME=route` or `groute` split it) |
-| `make signoff` | `make final`, then `signoff run` in both IR cases and the checks on the final netlist (scan shift, four-state reset, shift edges, BIST, clock trees) |
+| `make signoff` | `make final`, then `signoff run` in both IR cases (the func run with `--record`, which writes `runs/signoff.csv`) and the checks on the final netlist (scan shift, four-state reset, shift edges, BIST, clock trees) |
 | `make self-tests` | the final-netlist checks on bad inputs, on the clock-tree database |
 
 Documents are in [doc/](doc/index.rst), written in reStructuredText.
