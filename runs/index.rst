@@ -297,6 +297,44 @@ Area is standard-cell area without the banks.
      - 1
      - 851,193 (banks excluded)
 
+   * - place-15
+     - as place-14, second clean checkout at 1c7dac7, seven threads
+     - detailed placement, setup repair
+     - +0.011
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - cts-10
+     - as place-15
+     - clock tree, setup and hold repair
+     - +0.005
+     - 0.0
+     - +0.025 (fast)
+     - n/a
+     - n/a
+     - n/a
+   * - route-11
+     - as place-15
+     - detailed route
+     - -2.385
+     - -78.8
+     - -0.379 (fast)
+     - 108
+     - 8
+     - n/a
+
+   * - eco-5
+     - as place-15
+     - change stage, GDS, views, sign-off run, own checks (one make signoff)
+     - -2.838
+     - -148.6
+     - -0.302 (fast)
+     - n/a
+     - 1
+     - n/a
+
 Records
 -------
 

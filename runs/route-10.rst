@@ -66,7 +66,9 @@ The func run ends SIGNOFF FAIL: 23 checks pass; routing and lvs fail on the one 
 that the change stage's detailed route left, which the pending list did not yet name;
 record fails only because its pending row had nothing left to excuse (the run wrote
 ``runs/signoff.csv``); antenna, slack, clocks and electrical fail under their pending
-rows.
+rows. With the pending list of the commit after it, which names the short and drops the
+record row, ``signoff run --only routing,lvs,record`` on the same database read routing
+and lvs open under their rows and record passing.
 
 ==========  ===========================================================================
 Check       eco-4
@@ -139,4 +141,56 @@ not been run to a routed database.
 Second clean checkout (place-15, cts-10, route-11, eco-5)
 ---------------------------------------------------------
 
-SECOND_RESULT
+The same commit at seven threads in another clean checkout, started at the same time.
+Its synthesis gave 35,479 cells, so its placement differs from place-14.
+
+=================================  ================================================
+Stage                              Result
+=================================  ================================================
+placement (place-15)               setup +0.011 ns slow, ideal clocks
+clock tree (cts-10)                setup +0.005 ns slow, hold +0.025 ns fast
+first global route (route-11)      38 single overflows at bank pin edges, 30 units
+                                   elsewhere
+setup repair at global route       -3.055 ns at its end (route-10: -0.527 ns)
+last global route                  53 and 55 units, over the limit of 40 elsewhere:
+                                   the stage warned (FLW-0075) and went on; setup
+                                   -3.197 ns, hold -0.300 ns fast
+detailed route                     8 violations; 321 nets over the antenna rules
+flow extraction (nominal RC)       setup -2.385 ns (TNS -78.8 ns), hold -0.249 ns
+                                   slow, -0.379 ns fast
+change stage (eco-5), before       setup -3.294 ns (TNS -236.8 ns), scaled 1.12
+=================================  ================================================
+
+Its change stage (eco-5) ended with one router violation and 71 nets over the antenna
+rules; the flow's extraction after it read setup -5.454 ns (TNS -10,150 ns, most of it
+recovery) and hold -0.363 ns fast. Its ``signoff run`` (with the pending list of commit
+1c7dac7) gave:
+
+==========  ===========================================================================
+Check       eco-5
+==========  ===========================================================================
+routing     one short on Metal5, VSS with ``channel_entry_3_2478631`` at (2173.0,
+            1260.6) um, at the same height over the banks of pairs 2 and 3 as eco-4's
+lvs         the same short
+antenna     71 nets
+slack       setup -2.838 ns (func, slow; 283 endpoints), -0.364 ns in shift; recovery
+            -5.380 ns in func (4,299 endpoints, from ``core_reset.stages.stage1``),
+            -2.152 ns in shift and -3.457 ns in capture from ``rst_core_n``; hold
+            -0.302 ns fast (16 endpoints, from ``s_axil_awaddr[8]``), -0.104 ns in shift
+electrical  101 pins over the slew limit and 28 over the capacitance limit (func, slow)
+clocks      8 clock pins over 150 ps (worst 391 ps); port skew 0.549 ns against
+            0.522 ns at 10 of 96 ``clk_reg`` port registers
+drc         passes (3 of 3 items)
+ir          func VDD 0.996 %, VSS 0.811 % (86.8 mW); shift VDD 0.845 %, VSS 0.735 %
+record      the run wrote its own ``runs/signoff.csv`` in that checkout, which is not
+            committed; the committed file is eco-4's
+==========  ===========================================================================
+
+Its own checks: scan shift (65), four-state (24), shift edges (8; smallest gap 8.648 ns,
+groups 3 to 0 at the slow corner) and BIST (38) pass; the tree match fails at the slow
+corner (register tree 0.161 ns late, limit 0.150 ns) and passes at the fast one
+(0.042 ns early). The make ended at 13:36.
+
+Eco-5's setup (-2.838 ns) is the best of any sign-off run so far, and its recovery the
+worst: the two checkouts of one commit differ by 3.8 ns of setup after the same stages,
+from synthesis on.

@@ -45,7 +45,7 @@ checks ([record](runs/route-10.rst)).
 | detailed routing | no DRC | 1 Metal5 short after the change stage; route-10 before it had 0 violations | eco-4 |
 | DRC and LVS (sign-off decks) | clean | DRC passes (3 of 3 items); LVS has the router's one short (eco-3 passed both) | eco-4 |
 | antenna rules | no violation | 83 nets (route-10 323 before the change stage; eco-3 44) | eco-4 |
-| setup, all modes, routed | no negative slack | -6.630 ns func slow (553 endpoints), -6.263 ns shift; recovery -1.177 ns func; best so far -3.125 ns (route-7's sign-off run) | eco-4 |
+| setup, all modes, routed | no negative slack | -6.630 ns func slow (553 endpoints), -6.263 ns shift; recovery -1.177 ns func; best so far -2.838 ns (eco-5, the second clean checkout of 1c7dac7, whose recovery misses by 5.380 ns) | eco-4 |
 | hold, all modes, routed | no negative slack | -0.127 ns slow, -0.069 ns fast (one or two endpoints); output hold -0.050 ns fast | eco-4 |
 | slew and capacitance | within the Liberty limits | 47 pins over the slew limit and 24 over the capacitance limit (func, slow); 9 ports unbuffered | eco-4 |
 | clock-pin slew and port skew | at most 150 ps (typical), 0.5 ns | 5 of 6,382 pins over, worst 347 ps; port skew 0.273 ns, passes | eco-4 |
@@ -54,8 +54,10 @@ checks ([record](runs/route-10.rst)).
 The `signoff run` of eco-4 ends SIGNOFF FAIL: 23 checks pass, routing and
 LVS fail on the change stage's one short, which the pending list did not yet
 name, and record failed only because its pending row had nothing left to
-excuse. Both are settled in `signoff/pending` of this commit; antenna,
-slack, clocks and electrical fail under their pending rows. The record is
+excuse; antenna, slack, clocks and electrical fail under their pending
+rows. With this commit's `signoff/pending`, which names the short and drops
+the record row, `signoff run --only routing,lvs,record` on the same database
+reads routing and LVS open under their rows and record passing. The record is
 in [runs/signoff.csv](runs/signoff.csv), written by that run. The
 route stage at this commit differs from 1c7dac7: after its last global route
 from scratch it repairs in three rounds on the kept routes (incremental
@@ -85,7 +87,9 @@ placement parasitics, and one `make signoff` from a clean checkout (commit
 `signoff run` judged in func, shift and capture at three corners with the
 shift IR case, recorded its figures, and ran the own checks on the final
 netlist: scan shift, four-state reset, shift edges and BIST pass, and the
-tree match fails at the slow corner. On eco-4 these pass: DRC, grid, IR in
+tree match fails at the slow corner. A second clean checkout of the same
+commit, run beside it, also completed (eco-5: setup -2.838 ns, recovery
+-5.380 ns). On eco-4 these pass: DRC, grid, IR in
 both cases, port skew, equivalence, crossings, gate-level simulation, power,
 constraints, exceptions and the rest of the structural checks.
 
@@ -106,7 +110,9 @@ Open: closure, and the design is not signed off; open items stand in
   capacitance limits at 47 and 24 pins, clock-pin slew at 5 pins; the
   register tree is 0.435 ns late against the core trees at the slow corner.
 - Nine input ports (`clk_test`, eight `scan_in`) have no port buffer.
-- The change stage's detailed route left one Metal5 short (routing and LVS).
+- The change stage's detailed route left one Metal5 short with VSS (routing
+  and LVS), in both clean checkouts at the same height (y = 1260.6 um) over
+  the banks of pairs 2 and 3.
 - Synthesis is not repeatable: five clean checkouts of the same RTL gave
   35,464 to 35,539 cells, so runs of one commit differ from placement on.
   The cell count is 14% over the planned 31,000.
