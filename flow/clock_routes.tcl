@@ -17,6 +17,16 @@
 # are routed, and the cells with a pin on a clock net are held FIRM until the signals are
 # routed, so that neither legalization nor the channel passes move a pin under a routed
 # clock wire. Their earlier status is given back by release_clock_cells.
+#
+# The clock nets are also held dont_touch until the signals are routed. In route-20
+# repair_design at the first global route dropped the detailed routes of 1,500 of the
+# 1,610 clock nets, and the global router then routed them again round the congested
+# corridors: the bank trunk read 1.062 pF and 1.391 ns of wire delay at the fast corner,
+# and hold at pair 2's upper bank -1.459 ns. Repeated on cts-13 in own sessions, the
+# same steps kept 1,610 wires before repair_design and 110 after it, and 1,610 with
+# the clock nets dont_touch (runs/route-20.rst). The names of the nets so held are kept
+# on the block (property flow_held_clock_nets), so that a stage resumed from a saved
+# database releases them too.
 
 proc clock_net_ids {} {
   set ids {}
@@ -70,13 +80,25 @@ proc route_clock_nets_first {block drc_report} {
       $inst setPlacementStatus FIRM
     }
   }
+  set held {}
+  foreach net [$block getNets] {
+    if {[dict exists $clock [$net getId]] && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held [$net getName]
+    }
+  }
+  set property [odb::dbStringProperty_find $block flow_held_clock_nets]
+  if {$property ne "NULL"} {
+    odb::dbProperty_destroy $property
+  }
+  odb::dbStringProperty_create $block flow_held_clock_nets [join $held "\n"]
   set violations 0
   if {[file exists $drc_report]} {
     set stream [open $drc_report]
     set violations [regexp -all -line {^\s*violation type:} [read $stream]]
     close $stream
   }
-  utl::info FLW 195 "clock nets routed ahead of the signals: $routed of [dict size $clock] with wires, $violations router violations, [dict size $clock_cells] cells held FIRM"
+  utl::info FLW 195 "clock nets routed ahead of the signals: $routed of [dict size $clock] with wires, $violations router violations, [dict size $clock_cells] cells held FIRM, [llength $held] nets held dont_touch"
   if {[llength $missing] > 0} {
     utl::warn FLW 196 "[llength $missing] clock nets without wires after their detailed route: [lrange $missing 0 9]"
   }
@@ -104,4 +126,37 @@ proc release_clock_cells {} {
       $inst setPlacementStatus $status
     }
   }
+}
+
+# clock nets that have lost their detailed routes since they were routed
+proc clock_nets_without_wires {block} {
+  set property [odb::dbStringProperty_find $block flow_held_clock_nets]
+  if {$property eq "NULL"} {
+    return {}
+  }
+  set lost {}
+  foreach name [split [$property getValue] "\n"] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] eq "NULL"} {
+      lappend lost $name
+    }
+  }
+  return $lost
+}
+
+proc release_clock_nets {block} {
+  set property [odb::dbStringProperty_find $block flow_held_clock_nets]
+  if {$property eq "NULL"} {
+    return 0
+  }
+  set released 0
+  foreach name [split [$property getValue] "\n"] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      $net setDoNotTouch 0
+      incr released
+    }
+  }
+  odb::dbProperty_destroy $property
+  return $released
 }

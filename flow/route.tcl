@@ -69,6 +69,15 @@ proc report_paths {prefix} {
 # warns and goes on, and it stops at five times them.
 set overflow_limits {80 40}
 
+# clock nets that have lost their detailed routes (clock_routes.tcl), after each global route
+proc check_clock_wires {step} {
+  global block
+  set lost [clock_nets_without_wires $block]
+  if {[llength $lost] > 0} {
+    utl::warn FLW 198 "[llength $lost] clock nets lost their detailed routes by $step: [lrange $lost 0 9]"
+  }
+}
+
 proc reroute_after_repair {} {
   global block congestion overflow_limits
   estimate_parasitics -placement
@@ -77,6 +86,7 @@ proc reroute_after_repair {} {
   file delete $congestion
   global_route -congestion_iterations 20 -congestion_report_file $congestion -allow_congestion
   pin_edge_overflow $block $congestion {*}$overflow_limits
+  check_clock_wires "the reroute after repair"
 }
 
 set congestion $reports/route_congestion.rpt
@@ -102,6 +112,7 @@ if {$resume eq ""} {
     write_db $build/7_route_failed.odb
     error $message
   }
+  check_clock_wires "the first global route"
 
   # repair on global-route parasitics
   estimate_parasitics -global_routing
@@ -168,6 +179,7 @@ if {$resume in {"" design}} {
       global_route -congestion_iterations 20 -congestion_report_file $congestion -allow_congestion
       pin_edge_overflow $block $congestion {*}$overflow_limits
       estimate_parasitics -global_routing
+      check_clock_wires "repair round $round"
       utl::info FLW 76 [format "incremental repair round %d, routed from scratch: setup %.3f ns slow, hold %.3f ns fast" \
         $round [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min]]
       break
@@ -178,6 +190,7 @@ if {$resume in {"" design}} {
     global_route -end_incremental -congestion_report_file $congestion -allow_congestion
     pin_edge_overflow $block $congestion {*}$overflow_limits
     estimate_parasitics -global_routing
+    check_clock_wires "repair round $round"
     utl::info FLW 76 [format "incremental repair round %d: setup %.3f ns slow, hold %.3f ns fast" $round \
       [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min]]
   }
@@ -249,9 +262,14 @@ if {[info exists clock_cells]} {
     utl::warn FLW 197 "[llength $changed] cells on routed clock nets moved or changed master since their nets were routed: [lrange $changed 0 9]"
   }
 }
+check_clock_wires "the detailed route"
 detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
 if {[info exists clock_cells]} {
   release_clock_cells
+}
+set released [release_clock_nets $block]
+if {$released > 0} {
+  utl::info FLW 199 "$released clock nets released from dont_touch after the detailed route"
 }
 
 # antenna check
