@@ -81,11 +81,21 @@ switch $view {
 
     # The model must not carry the board's driver into every arc, so the driving
     # cells of the constraints are skipped in this session.
+    # Nor the board's load: write_timing_model sets the port loads aside, but the
+    # constraints time the design while they are read (at_mean_arrival), and the wire
+    # parasitics reduced then keep the 10 fF load. Each clock-to-output table then
+    # counted it twice: eco-8's models were 61 ps late at s_axil_rdata[27] at the slow
+    # corner (6.112 against 6.051 ns; 6.051 ns at the table's own 4.2 fF, the arrival
+    # with the load).
     rename set_driving_cell board_driving_cell
     proc set_driving_cell {args} {}
+    rename set_load board_load
+    proc set_load {args} {}
     read_sdc $::env(SDC_FILE)
     rename set_driving_cell {}
     rename board_driving_cell set_driving_cell
+    rename set_load {}
+    rename board_load set_load
 
     write_timing_model -library_name ${design}_$view -cell_name $design $views/${design}_$view.lib
 
