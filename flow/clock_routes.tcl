@@ -160,3 +160,32 @@ proc release_clock_nets {block} {
   odb::dbProperty_destroy $property
   return $released
 }
+
+# The dont_touch hold did not keep the routes in the stage itself: route-21 lost 1,500
+# of them by its first reroute (FLW-0198), and an own session in the stage's order
+# (channel loops, clock routes, global route, repair_design) lost them with the hold set
+# by odb or by set_dont_touch alike, and kept all 1,610 with the clock nets made special
+# for the repair (runs/route-20.rst). The stage therefore makes the held clock nets
+# special around each repair, and ordinary again for the global routes, which keep
+# routed nets and count their wires.
+proc hide_clock_nets {block} {
+  set property [odb::dbStringProperty_find $block flow_held_clock_nets]
+  if {$property eq "NULL"} {
+    return {}
+  }
+  set hidden {}
+  foreach name [split [$property getValue] "\n"] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      $net setSpecial
+      lappend hidden $net
+    }
+  }
+  return $hidden
+}
+
+proc show_clock_nets {hidden} {
+  foreach net $hidden {
+    $net clearSpecial
+  }
+}

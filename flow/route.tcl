@@ -117,7 +117,9 @@ if {$resume eq ""} {
   # repair on global-route parasitics
   estimate_parasitics -global_routing
   write_timing_summary $reports/groute_before_repair.txt
+  set hidden [hide_clock_nets $block]
   repair_design -max_wire_length $max_wire_length
+  show_clock_nets $hidden
   reroute_after_repair
   write_db $build/7_groute_design.odb
 }
@@ -135,6 +137,7 @@ if {$resume in {"" design}} {
   # times its box), and route-16's hold repair, bounded at 2%, added 0.9% of area in
   # delay cells, after which the reroute overflowed five times over its limits (FLW-0070).
   estimate_parasitics -global_routing
+  set hidden [hide_clock_nets $block]
   repair_timing -setup -skip_pin_swap -repair_tns 100 -verbose
   unset_dont_use sg13g2_dlygate4sd3_1
   # Reaching the bound ends repair with RSZ-0060, an error (route-17 at 248 buffers): the
@@ -146,6 +149,7 @@ if {$resume in {"" design}} {
     utl::warn FLW 193 "hold repair at global route stopped at its bound: $message"
   }
   set_dont_use sg13g2_dlygate4sd3_1
+  show_clock_nets $hidden
   reroute_after_repair
 
   # repair on the routes that the detailed router will follow
@@ -165,10 +169,13 @@ if {$resume in {"" design}} {
   # rounds then end there: the cells are legalized and routed again from scratch.
   for {set round 1} {$round <= 3} {incr round} {
     global_route -start_incremental -allow_congestion
-    if {[catch {
+    set hidden [hide_clock_nets $block]
+    set failed [catch {
       repair_design -max_wire_length $max_wire_length -slew_margin 20 -cap_margin 20
       repair_timing -setup -skip_pin_swap -repair_tns 100 -setup_margin 0.1
-    } message]} {
+    } message]
+    show_clock_nets $hidden
+    if {$failed} {
       if {![string match GRT-* $message]} {
         error $message
       }
