@@ -507,11 +507,29 @@ Area is standard-cell area without the banks.
      - n/a
    * - route-20
      - as place-18, clock nets routed first (523826b)
-     - first global route (clock nets routed alone first, 1,610 nets, no violation); running when recorded
-     - -8.171
-     - -2,281.2
-     - -0.084 (fast, clock wires left out)
-     - 13
+     - detailed route (resumed after repair_design, which had dropped the routes of 1,500 clock nets)
+     - -1.375
+     - -16.3
+     - -1.140 (fast)
+     - 129
+     - 2 (Metal5 shorts)
+     - n/a
+   * - eco-11
+     - as place-18
+     - change stage on route-20, GDS, views, sign-off run, own checks (one make signoff)
+     - -0.933
+     - -54.4
+     - passes
+     - n/a
+     - 0
+     - 930,217
+   * - route-21
+     - as place-18, clock nets held dont_touch (3705ee3)
+     - stopped by hand after the first reroute, which had lost 1,500 clock routes (FLW-0198)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
      - n/a
      - n/a
 
@@ -542,3 +560,5 @@ Records
    route-13
    route-14
    route-16
+   route-20
+   handoff-models

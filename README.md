@@ -13,58 +13,60 @@ shift current.
 
 ![routed design, banks grey, bank-pair channels orange](runs/route.png)
 
-Routed design of run eco-8, cells coloured by unit: two columns of eight
+Routed design of run eco-11, cells coloured by unit: two columns of eight
 banks, each pair's logic fenced into its channel (orange) with buffers at
 the channel mouths, the bank merge in a square at mid-spine (red), the other
 units in the spine, pins north and west.
 
 ## Targets and measured results
 
-The block is not signed off. The sign-off figures are from run eco-8, the
-last `make signoff` of the whole chain: a clean checkout of commit 8d61211
+The block is not signed off. The sign-off figures are from two runs of
+`make signoff` of the whole chain. eco-8: a clean checkout of commit 8d61211
 built synthesis to routing (place-16, cts-11, route-13) at eight threads, and
 the same checkout at commit 6f11384, whose later changes touch only the
 change stage, the views, the bench and the records, ran `make signoff
-NUM_THREADS=8` on it ([record](runs/route-13.rst)). Commits since then change
-the RTL of `core_ready` (27e963c, see RTL freeze) and the flow (see Status);
-they have been run to the tree stage (place-17, cts-12 and, with the mouth
-fences, place-18, cts-13) and through the route stage's repair (route-14,
-whose detailed route did not converge and was stopped), and not through
-sign-off ([record](runs/route-14.rst)).
+NUM_THREADS=8` on it ([record](runs/route-13.rst)). eco-11: a clean checkout
+of commit 6cf37d9 (the RTL of 27e963c, the mouth fences, clock nets routed
+ahead of the signals) built place-18, cts-13 and route-20 at 14 threads, and
+ran the change stage and `make signoff NUM_THREADS=14` with the views session
+of d240cde, which changes only the timing models ([record](runs/route-20.rst)).
+eco-11 is DRC clean, has one antenna net and passes the tree match, but misses
+setup by 0.933 ns, since route-20's repair dropped the routes of its clock
+nets; eco-8 misses setup by 0.099 ns. Each row names its run.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | lanes | 4 to 8 | 4 | bench workload |
 | spoke cycles over 4096/lanes | at most 32 | 23 (1,047 cycles a spoke) | bench workload |
 | video beat to score beat | at most 11 cycles | 11 | bench workload |
-| cells | about 35,500 (first estimate 31,000) | 35,792 counted by the sign-off run (35,808 in Yosys's count), the 16 banks included; the same netlist from two checkouts in different folders | eco-8 |
+| cells | about 35,500 (first estimate 31,000) | 35,717 counted by the sign-off run, the 16 banks included (eco-8, before the RTL change of 27e963c: 35,792; 35,808 in Yosys's count); the same netlist from two checkouts in different folders | eco-11, eco-8 |
 | core outline | (cell area + 2.40 mm2) / 0.53 at 1.5:1 | 2,897.3 x 1,931.6 um (die 2,917.4 x 1,954.3 um) | eco-8 |
 | setup at the slow corner, placed | WNS no worse than -0.43 ns | +0.005 ns (ideal clocks, fitted wire parasitics); +0.028 ns with the RTL of 27e963c | place-16, place-17 |
 | setup and hold after the clock tree | no negative slack | setup +0.025 ns slow, hold +0.030 ns fast (placement parasitics); +0.046 ns and +0.026 ns with the RTL of 27e963c | cts-11, cts-12 |
 | scan chains | 16, lengths within 5% | 16, 395 to 402 flops (1.8%), one lockup latch | place-16 |
-| global routing | no overflow | 41 units away from bank pin edges and 62 single units at them on the last route | route-13 |
-| detailed routing | no DRC | 0 violations after the change stage (route-13 left 3 Metal5 shorts at bank straps, which the change stage routed again) | eco-8 |
-| DRC and LVS (sign-off decks) | clean | DRC: one Metal2 space violation (M2.b) at the pins of one cell, which the router's own check did not report; LVS clean | eco-8 |
-| antenna rules | no violation | 5 nets (route-13 271 before the change stage) | eco-8 |
-| setup, all modes, routed | no negative slack | -0.099 ns func slow (6 endpoints, TNS -0.235 ns), -0.045 ns capture slow (5 endpoints); shift passes | eco-8 |
-| hold, recovery and removal, all modes, routed | no negative slack | pass at both corners in every mode | eco-8 |
-| slew and capacitance | within the Liberty limits | 2 pins over the slew limit, up to 5 over the capacitance limit (bank read-data pins of pair 5) | eco-8 |
-| clock-pin slew and port skew | at most 150 ps (typical), 0.5 ns | 3 of 6,382 pins over, worst 250.5 ps; port skew passes | eco-8 |
-| static IR drop, func and shift at 1.25 x power | 2% per rail (sign-off: 1.6% at the workload's power) | func (86.6 mW): VDD 1.055%, VSS 0.885%; shift (66.1 mW): VDD 0.896%, VSS 0.795% | eco-8, patched copy |
-| own checks on the final netlist | pass | scan shift (65 checks), four-state reset (24), BIST with a faulty bank (38) and shift edges (smallest gap 8.767 ns slow) pass; the tree match fails (register tree 0.161 ns early slow, 0.243 ns fast, limit 0.150 ns); reset clear arcs fail (-1.339 ns to `s_axil_rdata`, -1.650 ns to `registers.llr`) | eco-8, patched copy |
-| control mutants caught | at least 14 of 20 | 20 of 20 (all: 30 of 30) on the RTL of 27e963c | `signoff run --only lock,design,bench,coverage,mutants` of 27e963c |
+| global routing | no overflow | 58 single units at bank pin edges and 71 units elsewhere on the last route (route-13: 62 and 41) | route-20 |
+| detailed routing | no DRC | 0 violations after the change stage (route-20 left 2 Metal5 shorts, route-13 3, which the change stages routed again) | eco-11, eco-8 |
+| DRC and LVS (sign-off decks) | clean | clean (eco-8: one Metal2 space violation, M2.b, at the pins of one cell; LVS clean) | eco-11 |
+| antenna rules | no violation | 1 net (route-20 255 before the change stage); eco-8: 5 | eco-11, eco-8 |
+| setup, all modes, routed | no negative slack | eco-8: -0.099 ns func slow (6 endpoints, TNS -0.235 ns), -0.045 ns capture slow (5 endpoints), shift passes; eco-11: -0.933 ns func and capture slow (165 and 150 endpoints, TNS -54.4 ns in func), -0.023 ns shift slow (1 endpoint) | eco-8, eco-11 |
+| hold, recovery and removal, all modes, routed | no negative slack | pass at both corners in every mode (eco-11: hold +0.025 ns fast) | eco-8, eco-11 |
+| slew and capacitance | within the Liberty limits | eco-8: 2 pins over the slew limit, up to 5 over the capacitance limit (bank read-data pins of pair 5); eco-11: 21 and 6 in func, 17 over the capacitance limit in shift (`scan_in` port buffers) | eco-8, eco-11 |
+| clock-pin slew and port skew | at most 150 ps (typical), 0.5 ns | eco-8: 3 of 6,382 pins over, worst 250.5 ps; eco-11: 1 of 6,383, 451.3 ps; port skew passes (eco-11: 0.498 ns) | eco-8, eco-11 |
+| static IR drop, func and shift at 1.25 x power | 2% per rail (sign-off: 1.6% at the workload's power) | func (89.98 mW): VDD 1.058%, VSS 0.951% (1.322% and 1.189% at 1.25 x); shift (68.82 mW): VDD 0.897%, VSS 0.872% (1.121% and 1.091%) | eco-11 |
+| own checks on the final netlist | pass | scan shift (65 checks), four-state reset (24), BIST with a faulty bank (38), shift edges (smallest gap 8.251 ns slow) and the tree match (register tree -0.057 ns slow, -0.075 ns fast against the core trees, limit 0.150 ns) pass; reset clear arcs fail (-2.077 ns to `s_axil_rdata`); hand-off checks (abstract, chains, timing models at three corners) pass | eco-11 |
+| control mutants caught | at least 14 of 20 | 20 of 20; of all 30, 29 caught, one surviving (a constant's bit 0 inverted in the window check of `spoke_ctrl.sv`), for which no better test has been written yet; 30 of 30 in the run of 27e963c | eco-11; `signoff run --only lock,design,bench,coverage,mutants` of 27e963c |
 
-The `signoff run` of eco-8 ends SIGNOFF FAIL. Routing and LVS are clean.
-Grid, parasitics, gate-level simulation, power and IR failed or stopped on
-two faults of the flow (the reset trees' buffers on no supply net, and each
-`scan_in` buffer sharing its name with its net), both fixed since; on a copy
-of eco-8 patched by the change stage's last step these checks pass, with the
-IR figures above ([record](runs/route-13.rst)). Setup (two modes), antenna,
-electrical, clock slew and one Metal2 space violation stay open under their
-pending rows. The record is in [runs/signoff.csv](runs/signoff.csv), written
-by that run. Earlier runs are in [runs/](runs/index.rst). Bench figures are
-from the RTL of 27e963c, whose eleven runs give the same logs as the frozen
-RTL.
+Both `signoff run`s end SIGNOFF FAIL. eco-11's, of the current flow, passes
+routing, DRC, LVS, grid, parasitics, gate-level simulation, power, IR,
+hold and every check of the design, and leaves setup (three modes), one
+antenna net, electrical limits and one clock pin's slew open under their
+pending rows. Its record is [runs/signoff.csv](runs/signoff.csv), written by
+that run with `--record`. eco-8's run failed or stopped in grid, parasitics,
+gate-level simulation, power and IR on two faults of the flow, both fixed
+since; on a copy of eco-8 patched by the change stage's last step these
+checks passed ([record](runs/route-13.rst)). Earlier runs are in
+[runs/](runs/index.rst). Bench figures are from the RTL of 27e963c, whose
+eleven runs give the same logs as the frozen RTL.
 
 ## RTL freeze
 
@@ -87,98 +89,74 @@ placement ([record](runs/repeatability.rst)), the reset trees
 ([record](runs/reset-tree.rst)), the route stage's repair on kept global
 routes ([record](runs/route-12.rst)), a change stage that keeps routed
 wires and puts antenna diodes on kept guides ([record](runs/eco-6.rst)),
-port buffers on every input, the hand-off views with their checks, and one
-`make signoff` of the whole chain (eco-8). On eco-8 these pass: routing, LVS,
-hold, recovery and removal in every mode, shift setup, port skew,
-equivalence, crossings, structure, constraints and exceptions, bench,
-coverage and mutants.
+port buffers on every input, the hand-off views with their checks, and two
+`make signoff` runs of the whole chain (eco-8, eco-11). On eco-11 these pass:
+routing, DRC, LVS, hold, recovery and removal in every mode, port skew, IR
+in both cases, equivalence, crossings, structure, constraints and
+exceptions, bench, coverage, control mutants, and the own checks on the
+final netlist except the reset clear arcs: scan shift, four-state reset,
+shift edges, BIST with a faulty bank, the tree match, and the hand-off
+checks of the abstract, the chain listing and the timing models.
 
-Changed since eco-8, each at a measured cause ([record](runs/route-14.rst)),
-and not yet through a sign-off run:
+Changed since eco-8 and run in eco-11 ([record](runs/route-14.rst),
+[record](runs/route-16.rst), [record](runs/route-20.rst)):
 - `core_ready` without a clear arc (RTL, 27e963c), and a bench model of the
   synchronizer cell that Verilator evaluates without a race.
-- Repair buffers at a bank pin stay in the channel that the pin faces: the
-  pair 5 read-data nets of eco-8's worst setup path and capacitance misses
-  ran 700 um to the channel's mouth and back.
-- Register clock pins over 200 um from their tree drivers get a buffer (the
-  three clock-slew misses were among them).
-- Trees are balanced on insertion from their ports; the register tree is
-  matched at both corners.
-- Reset tree repeaters, and reset tree nets given back to repair, which
-  stopped three route stages on them (RSZ-3006, RSZ-3017).
+- Repair buffers at a bank pin stay in the channel that the pin faces;
+  register clock pins over 200 um from their tree drivers get a buffer;
+  trees are balanced on insertion from their ports and the register tree
+  is matched at both corners (it passes on eco-11); reset tree repeaters.
 - The change stage runs in two passes, repairs after the first pass's
   antenna rounds, gives clock nets diodes, and routes nets in shorts with a
   supply strap again on wider guides.
-- Each channel mouth is a fence of its own, so that the mouth buffers stay
-  within their channel's rows: none of 940 stood over 20 um outside them
-  after the tree stage (cts-13), against 92 in cts-12 and 113 at route-14's
-  global route, whose nets made route-14's strap shorts.
+- Each channel mouth is a fence of its own.
 - The reset trees' drive buffers are given back to repair with the tree
-  nets (e628f71), and hold repair at global route is bounded to 0.5% of
-  cells, the stage going on when repair reaches the bound, and a repair
-  round that the global router stops ends the rounds with a route from
-  scratch (538b228, 8ad958b, 017efa5).
+  nets, hold repair at global route is bounded to 0.5% of cells, and a
+  repair round that the global router stops ends the rounds with a route
+  from scratch.
 - The clock nets of the timer are routed first, globally and in detail,
   with the signals set aside, and the cells on clock nets are held in place
-  until the signals are routed (a38079e); not yet through a detailed route
-  of the whole design.
+  until the signals are routed (a38079e).
+- The timing models are written without the board's port load (d240cde):
+  the constraints' own timing had reduced the 10 fF load into the wire
+  parasitics, and each clock-to-output table counted it twice, 61 ps at
+  `s_axil_rdata[27]` at the slow corner, which made eco-8's Liberty check
+  miss at 3 ports at slow and 7 at typical. Written again for eco-8 with
+  the fix, the models match the block within 1.5 ps at each corner, and
+  eco-11's within 1.3 ps ([record](runs/handoff-models.rst)).
+
+Changed since eco-11, not yet through a route stage:
+- In route-20, repair_design dropped the detailed routes of 1,500 of the
+  1,610 clock nets routed ahead of the signals, and the global router routed
+  them again round the congested corridors (the bank trunk 1.062 pF, hold
+  -1.459 ns at pair 2's upper bank at global route); eco-11 inherited that
+  tree. Holding the clock nets dont_touch (3705ee3) kept them in a session
+  started from a saved database, but not in the stage's own order (route-21,
+  stopped at its first reroute, and an own session); making them special
+  around each repair kept all 1,610 in that order (1c5f864). route-22 runs
+  it.
 
 Open, in `signoff/pending`:
-- Setup misses by 0.099 ns in func (eco-8; a bank read path of pair 5, whose
-  cause is fixed above) and by 0.045 ns in capture.
-- Five nets over the antenna rules after three rounds of diodes (eco-8).
-- Two pins over the slew limit and up to five bank read-data pins over the
-  capacitance limit, on the same read-data nets of pair 5 (eco-8).
-- Three register-tree clock pins over 150 ps at the typical corner (eco-8).
-- One Metal2 space violation in the GDS at the pins of one cell (eco-8).
-- The tree match: the register tree against the core trees' mean, limit
-  0.150 ns at both corners. Three attempts on eco-8's route gave at best
-  +0.066 ns slow and -0.159 ns fast; the register tree loses more from slow
-  to fast than the core trees, and the window in which both corners pass is
-  narrower than one pad.
-- The reset clear arcs: the RTL change above removes the clear arc from the
-  path, but no final layout of that RTL has been checked.
-- The hand-off checks on eco-8's views: the abstract and the chain listing
-  agree with the block; the timing models miss the block's own timing at
-  `s_axil_rdata` by up to 1.7 ps over the 1% allowance (3 ports at slow, 7
-  at typical, none at fast), and the IR reports were not written, since the
-  run's power check had stopped. In own sessions on eco-8's views the
-  model's arc sees 14.2 fF at `s_axil_rdata[27]` (its output pin's 4.2 fF
-  added to the 10 fF load) where the block's driver sees 10.0 fF; giving the
-  check's load as a pin load changed nothing, and the cause is not settled.
-- The route stage of the mouth fences has not reached a detailed route
-  ([record](runs/route-16.rst)). route-15 stopped in repair on the register
-  reset mux, whose only load was a dont_touch tree drive buffer (fixed in
-  e628f71). route-16 stopped when the reroute after hold repair at global
-  route overflowed five times over its limits: hold repair had added 0.9%
-  of area in delay cells against misses of up to 2.087 ns. Their cause is measured:
-  the global router takes clock nets round the congested corridors of the
-  spine, as it did in eco-8's chain (the bank trunk 6.6 mm for a pin box of
-  1.4 mm, 36 clock nets over 200 um longer than their pin boxes), and the
-  detailed route follows those guides. In an own trial on cts-13, the
-  1,610 clock nets, chosen by the timer and routed globally and in detail
-  before the signals (82 s, no violation), kept their routes through the
-  full global route after them: no clock net over 200 um longer than its
-  pin box, and hold at that global route +0.047 ns slow and -0.085 ns fast
-  (stage settings: -2.338 and -1.785 ns), an estimate that leaves the clock
-  wires out, since the global-route estimate gives routed nets no wire
-  parasitics. The route stage does this since a38079e (route-20, not
-  recorded). route-17
-  (538b228, hold repair at global route bounded to 0.5% of cells) stopped
-  when repair reached the bound (RSZ-0060 is an error); route-18, which
-  goes on past it, stopped in its third repair round on an edge usage
-  underflow of the global router (GRT-0228), with setup at -2.086 ns and
-  hold at -2.460 ns fast on global-route parasitics. route-19 (017efa5),
-  which ends the rounds there with a route from scratch, was stopped by
-  hand for route-20 (523826b, clock nets routed first), which was running
-  when these records were written: its first global route read 10 single
-  overflows at bank pin edges and 3 units elsewhere, setup -8.171 ns and
-  hold +0.043 ns slow and -0.084 ns fast (clock wires left out), against
-  14, 10, -7.497, -1.419 and -0.842 in route-16.
-- The route stage's repair at global route ended 1 ns worse in route-14
-  than in route-13 and stuck at -4.408 ns in route-16, on nets detoured
-  round the merge fence (2.8 and 3.6 ns on one path).
-- Release 1.0 has not been made.
+- Setup: eco-11 misses by 0.933 ns in func and capture (165 and 150
+  endpoints) and by 0.023 ns in shift; eco-8 missed by 0.099 ns. eco-11's
+  tree came through global routes that had lost the clock routes (above).
+  On route-20's global routes, each repair round's gain was lost in the
+  route that followed (round 2: -0.918 ns on its own routes, -3.338 ns
+  after the incremental route).
+- One net over the antenna rules after eight rounds of diodes (eco-11).
+- 21 pins over the slew limit and up to 6 over the capacitance limit in
+  func, and 17 over the capacitance limit in shift at the `scan_in` port
+  buffers (eco-11).
+- One register-tree clock pin over 150 ps at the typical corner (451.3 ps,
+  eco-11).
+- The reset clear arcs: on eco-11 the core reset reaches `s_axil_rdata` 2.077
+  ns late through the clear arc of `control.last_azimuth[0]` and six hold
+  delay cells that the change stage put on that register read path; the
+  RTL change of 27e963c removed the clear arc of eco-8's path.
+- One surviving mutant of the full draw in eco-11's run (the window check's
+  comparison with a constant whose bit 0 is inverted): no better test has
+  been written yet.
+- Release 1.0 has not been made: the closure is not at an end.
 
 ## Hand-off views
 
