@@ -532,6 +532,15 @@ Area is standard-cell area without the banks.
      - n/a
      - n/a
      - n/a
+   * - route-22
+     - as place-18, clock nets special around each repair (1c5f864)
+     - first reroute after repair with every clock route kept; running when recorded
+     - n/a
+     - n/a
+     - n/a
+     - 62
+     - n/a
+     - n/a
 
 Records
 -------

@@ -243,3 +243,25 @@ before the clock routes; which of them makes the difference, and why, was not tr
 Since 1c5f864 the stage makes the held clock nets special around each repair and
 ordinary again for the global routes; special nets are not repaired, so the repair
 differs (844 against 819 buffers). route-22 runs that commit.
+
+route-22: the first reroute with the clock nets special in repair
+-----------------------------------------------------------------
+
+route-22 (1c5f864, 14 threads) was running when this record was written. Up to its
+setup repair at global route:
+
+.. code-block:: text
+
+   Step                               Result
+   =================================  ================================================
+   clock routes (FLW-0195)            1,610 of 1,610, 0 router violations, 8,007 cells
+                                      FIRM, 1,610 nets held
+   first global route                 10 and 3 overflow units
+   repair_design                      844 buffers in 631 nets (as the own session with
+                                      the nets special)
+   reroute after repair               39 and 23 overflow units (route-20's resumed
+                                      part: 41 and 65); no FLW-0198, so every clock
+                                      net kept its detailed route
+   =================================  ================================================
+
+Nothing after that is recorded here.

@@ -133,8 +133,10 @@ Changed since eco-11, not yet through a route stage:
   tree. Holding the clock nets dont_touch (3705ee3) kept them in a session
   started from a saved database, but not in the stage's own order (route-21,
   stopped at its first reroute, and an own session); making them special
-  around each repair kept all 1,610 in that order (1c5f864). route-22 runs
-  it.
+  around each repair kept all 1,610 in that order (1c5f864). route-22, on
+  that commit, kept every clock route through its repair_design and first
+  reroute (39 and 23 overflow units), and was running at setup repair when
+  these records were written.
 
 Open, in `signoff/pending`:
 - Setup: eco-11 misses by 0.933 ns in func and capture (165 and 150
