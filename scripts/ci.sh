@@ -42,6 +42,8 @@ step function signoff_step build/ci/function.log signoff/tbd_integrator.toml \
 
 step four_state bash scripts/four_state_sim.sh --self-test
 
+step window_mutant bash tests/formal/window_mutant.sh --self-test
+
 step place make ci-place NUM_THREADS="$threads"
 
 step early signoff_step build/ci/early.log signoff/tbd_integrator.toml \

@@ -54,7 +54,7 @@ nets; eco-8 misses setup by 0.099 ns. Each row names its run.
 | clock-pin slew and port skew | at most 150 ps (typical), 0.5 ns | eco-8: 3 of 6,382 pins over, worst 250.5 ps; eco-11: 1 of 6,383, 451.3 ps; port skew passes (eco-11: 0.498 ns) | eco-8, eco-11 |
 | static IR drop, func and shift at 1.25 x power | 2% per rail (sign-off: 1.6% at the workload's power) | func (89.98 mW): VDD 1.058%, VSS 0.951% (1.322% and 1.189% at 1.25 x); shift (68.82 mW): VDD 0.897%, VSS 0.872% (1.121% and 1.091%) | eco-11 |
 | own checks on the final netlist | pass | scan shift (65 checks), four-state reset (24), BIST with a faulty bank (38), shift edges (smallest gap 8.251 ns slow) and the tree match (register tree -0.057 ns slow, -0.075 ns fast against the core trees, limit 0.150 ns) pass; reset clear arcs fail (-2.077 ns to `s_axil_rdata`); hand-off checks (abstract, chains, timing models at three corners) pass | eco-11 |
-| control mutants caught | at least 14 of 20 | 20 of 20; of all 30, 29 caught, one surviving (a constant's bit 0 inverted in the window check of `spoke_ctrl.sv`), for which no better test has been written yet; 30 of 30 in the run of 27e963c | eco-11; `signoff run --only lock,design,bench,coverage,mutants` of 27e963c |
+| control mutants caught | at least 14 of 20 | 20 of 20; of all 30, 29 caught, one surviving (a constant's bit 0 inverted in the window check of `spoke_ctrl.sv`), which `tests/formal/window_mutant.sh` proves changes no output, so no test can catch it; 30 of 30 in the run of 27e963c | eco-11; `signoff run --only lock,design,bench,coverage,mutants` of 27e963c |
 
 Both `signoff run`s end SIGNOFF FAIL. eco-11's, of the current flow, passes
 routing, DRC, LVS, grid, parasitics, gate-level simulation, power, IR,
@@ -156,8 +156,12 @@ Open, in `signoff/pending`:
   delay cells that the change stage put on that register read path; the
   RTL change of 27e963c removed the clear arc of eco-8's path.
 - One surviving mutant of the full draw in eco-11's run (the window check's
-  comparison with a constant whose bit 0 is inverted): no better test has
-  been written yet.
+  comparison with a constant whose bit 0 is inverted, at bank 0). No test can
+  catch it: `tests/formal/window_mutant.sh` proves with a SAT solver that the
+  window check's output is the same for every input with and without it (bank 0's
+  compare is used only when bank 0 is at most 7 ahead of the pending spoke's
+  bank p, that is p = 0 or p of 9 or more, where 0 < p and 1 < p agree), and fails on the same change at bank 9. The command's own proof ended
+  undecided at its time limit, so it still counts the mutant as a survivor.
 - Release 1.0 has not been made: the closure is not at an end.
 
 ## Hand-off views
@@ -183,7 +187,7 @@ and the IHP SG13G2 PDK under `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test, `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset simulation, the flow through global placement, `signoff run --early` on the placed database and the floorplan and scan target check |
+| `make ci` | the test command: model self-test, `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset simulation, the window-check mutant's equivalence proof, the flow through global placement, `signoff run --early` on the placed database and the floorplan and scan target check |
 | `make bench` | the eleven testbench runs in Verilator |
 | `make unit-tests` | unit tests of the ring buffer, lanes, peak detection and BIST |
 | `make place` | synthesis, floorplan, scan replacement, grid and placement |
