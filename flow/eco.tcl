@@ -614,21 +614,28 @@ proc change_pass {pass} {
   # sg13g2_buf_1 with over 0.6 ns of delay (route-12's change put two on a bank read path,
   # 1.37 ns of its -1.243 ns). The weakest buffer is kept for hold repair only.
   set_dont_use sg13g2_buf_1
-  repair_design -max_wire_length $max_wire_length
 
-  # setup and hold with the test paths
+  # repair with the test paths
   # The functional constraints hold scan_en, test_mode and scan_in constant, so the scan
   # data pins and the reset ports' path past the synchronizers are untimed here. Sign-off's
   # test modes found misses on them (route-7: recovery -1.13 ns from rst_core_n in capture,
   # hold -0.31 ns from scan_in[0] and -0.11 ns from a register to a scan data pin in shift).
-  # For timing repair the case analysis is lifted, so the reset ports' bound of one core
-  # period reaches the reset nets, and scan_in gets the shift mode's minimum input delay of 0
-  # from the mean register clock: shift paths are repaired on the core clock.
+  # For repair the case analysis is lifted, so the reset ports' bound of one core period
+  # reaches the reset nets, and scan_in gets the shift mode's minimum input delay of 0 from
+  # the mean register clock: shift paths are repaired on the core clock.
+  # repair_design leaves a net that case analysis holds constant: under the functional
+  # constraints it left the scan_in port buffers' nets (scan_input14 at 579 fF and 3.73 ns
+  # on route-20's routed database, over the limits in shift at sign-off in eco-11). In an
+  # own session on that database it found 10 slew and 6 capacitance violations with the
+  # case analysis, and 19 slew and 14 capacitance violations and 23 long wires without it,
+  # the scan_in nets among them. Both left a two-pin net whose route detours far past its
+  # pins (_17244_, a pin box 242 um tall, 4.1 ns of slew on the extraction).
   unset_case_analysis [get_ports {scan_en test_mode}]
   unset_case_analysis [get_ports scan_in*]
   source /opt/signoff/sdc.tcl
   set outside [at_mean_arrival clk_core]
   set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
+  repair_design -max_wire_length $max_wire_length
   repair_timing -setup -skip_pin_swap -skip_buffer_removal -repair_tns 100 -verbose
   unset_dont_use {sg13g2_dlygate4sd3_1 sg13g2_buf_1}
   # The second pass of a trial on eco-8's route repaired hold to +0.050 ns on its reading
