@@ -264,7 +264,7 @@ proc route_changes_globally {block before {extra {}}} {
   destroy_wires [dict values $changed]
   utl::info FLW 153 "[dict size $changed] nets changed, to be routed again"
   global_route -end_incremental -allow_congestion
-  report_detours $block $changed
+  straighten_detours $block [report_detours $block $changed]
   return [dict size $changed]
 }
 
@@ -272,6 +272,7 @@ proc route_changes_globally {block before {extra {}}} {
 proc report_detours {block nets} {
   set dbu [$block getDbUnitsPerMicron]
   set long {}
+  set names {}
   dict for {name net} $nets {
     if {[$net getTermCount] < 2} {
       continue
@@ -285,11 +286,56 @@ proc report_detours {block nets} {
     set span [expr {[$pins dx] + [$pins dy]}]
     if {$length > 2 * $span && $length - $span > 200 * $dbu} {
       lappend long [format "%s %.0f/%.0f um" $name [expr {$length / double($dbu)}] [expr {$span / double($dbu)}]]
+      lappend names $name
     }
   }
   if {[llength $long] > 0} {
     utl::warn FLW 169 "[llength $long] changed nets take detours in their new global routes (guides/pin box): [lrange $long 0 19]"
   }
+  return $names
+}
+
+# detoured guides replaced by the pin box
+# The incremental global router counts the kept wires as used, and round the channel
+# mouths it found no room near the pins of some changed nets. On eco-12's first pass it
+# took a pad link of clock_mouth_core2_2's chain, with a pin box of 106 um, some 600 um
+# east along Metal5 and back; the link read 353 fF, and with a second one the subtree
+# came out 2.26 ns later than its balance (trees.tcl, upsize_detoured_pads). Each
+# detoured net's guides are replaced by its pin box, widened by one global-route cell, on
+# Metal1 to Metal5, so that the detailed router finds its way among the kept wires inside
+# the box. In an own session on eco-12's first-pass database before its detailed route,
+# 81 of its 154 detoured nets so guided (the others were missed by a name-parsing fault,
+# since fixed) routed with 0 violations in 17 passes, and on their extraction that
+# subtree read 5.636 ns, setup -0.206 ns and hold +0.208 ns slow, where eco-12's first
+# pass read -1.866 ns and -1.155 ns.
+proc straighten_detours {block names} {
+  set tech [[ord::get_db] getTech]
+  set gcell [expr {round(7.2 * [$block getDbUnitsPerMicron])}]
+  set layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+  set count 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] ne "NULL"} {
+      continue
+    }
+    set pins [$net getTermBBox]
+    set x0 [expr {max(0, [$pins xMin] / $gcell * $gcell - $gcell)}]
+    set y0 [expr {max(0, [$pins yMin] / $gcell * $gcell - $gcell)}]
+    set x1 [expr {([$pins xMax] + $gcell - 1) / $gcell * $gcell + $gcell}]
+    set y1 [expr {([$pins yMax] + $gcell - 1) / $gcell * $gcell + $gcell}]
+    $net clearGuides
+    set rect [odb::Rect]
+    $rect init $x0 $y0 $x1 $y1
+    foreach layer $layers via_layer [lrange [concat $layers Metal5] 1 end] {
+      set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via_layer] $rect 0]
+      if {$layer eq "Metal1"} {
+        $guide setIsConnectedToTerm 1
+      }
+    }
+    incr count
+  }
+  utl::info FLW 201 "$count detoured nets given their pin box as guide"
+  return $count
 }
 
 proc start_change {} {
@@ -599,8 +645,13 @@ proc change_pass {pass} {
   # On route-7 the trees, balanced on placement parasitics, came out of detailed routing up
   # to 0.7 ns apart, so that the bank clock of pair 1 led its channel registers by 0.16 ns
   # where its inputs' hold needs about 1 ns (balance_trees in trees.tcl).
-  # Clock drivers are not resized here, since each resized driver's net is routed again
-  # (see the antenna diodes).
+  # The tree's own drivers are not resized here, since each resized driver's net is routed
+  # again (see the antenna diodes); the pads below are the exception.
+  # Pads behind a long or detoured link are made stronger first (trees.tcl): on eco-12's
+  # first-pass database, in an own session, the 15 pads over 0.3 ns of slew took
+  # clock_mouth_core2_2's subtree from 7.591 to 6.180 ns and the others 0.25 to 0.35 ns
+  # earlier.
+  upsize_detoured_pads 0.3
   buffer_gate_enables 1.0
   set core_target [balance_trees eco {}]
   match_register_tree_routed eco_$pass
