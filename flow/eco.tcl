@@ -137,6 +137,34 @@ proc destroy_wires {nets} {
   return $destroyed
 }
 
+# pads behind a detour
+# The stage routes its new pads through the incremental global router, which took
+# some of their links round the congested channel mouths: on eco-12's first pass two pads
+# of clock_mouth_core2_2's chain, 75 and 106 um of pin box apart, drove 353 and 243 fF
+# with 1.1 and 0.8 ns of slew, and that subtree read 7.591 ns where its balance had left it
+# at 5.330 ns; the second pass then padded every other core subtree by 19 to 23 buffers to
+# meet it. Each pad of a built subtree whose output slew at the slow corner is over the
+# limit becomes an sg13g2_buf_8, before the subtrees are balanced, so that a detour costs
+# a fraction of its delay; its nets are routed again with the change.
+proc upsize_detoured_pads {limit} {
+  set cells {}
+  foreach entry [built_subtrees] {
+    lassign $entry tree root pads leaves
+    foreach pad $pads {
+      set output [get_pins -of_objects $pad -filter "direction == output"]
+      if {[get_property $pad ref_name] in {sg13g2_buf_2 sg13g2_buf_4} &&
+          [get_property $output slew_max] > $limit} {
+        lappend cells $pad
+      }
+    }
+  }
+  foreach cell $cells {
+    replace_cell $cell sg13g2_buf_8
+  }
+  utl::info FLW 200 [format "%d clock pads over %.3f ns of output slew made sg13g2_buf_8" [llength $cells] $limit]
+  return [llength $cells]
+}
+
 # new pads in chain order
 # The legalizer scatters the buffers of a pad chain over the free sites around its root,
 # in no order, so that the chain zigzags (single links of 113 fF on eco-1). The places
@@ -300,7 +328,7 @@ proc report_detours {block nets} {
 # mouths it found no room near the pins of some changed nets. On eco-12's first pass it
 # took a pad link of clock_mouth_core2_2's chain, with a pin box of 106 um, some 600 um
 # east along Metal5 and back; the link read 353 fF, and with a second one the subtree
-# came out 2.26 ns later than its balance (trees.tcl, upsize_detoured_pads). Each
+# came out 2.26 ns later than its balance (upsize_detoured_pads). Each
 # detoured net's guides are replaced by its pin box, widened by one global-route cell, on
 # Metal1 to Metal5, so that the detailed router finds its way among the kept wires inside
 # the box. In an own session on eco-12's first-pass database before its detailed route,
@@ -647,10 +675,10 @@ proc change_pass {pass} {
   # where its inputs' hold needs about 1 ns (balance_trees in trees.tcl).
   # The tree's own drivers are not resized here, since each resized driver's net is routed
   # again (see the antenna diodes); the pads below are the exception.
-  # Pads behind a long or detoured link are made stronger first (trees.tcl): on eco-12's
-  # first-pass database, in an own session, the 15 pads over 0.3 ns of slew took
-  # clock_mouth_core2_2's subtree from 7.591 to 6.180 ns and the others 0.25 to 0.35 ns
-  # earlier.
+  # Pads behind a long or detoured link are made stronger first (upsize_detoured_pads):
+  # on eco-12's first-pass database, in an own session, the 15 pads over 0.3 ns of slew
+  # took clock_mouth_core2_2's subtree from 7.591 to 6.180 ns and the others 0.25 to
+  # 0.35 ns earlier.
   upsize_detoured_pads 0.3
   buffer_gate_enables 1.0
   set core_target [balance_trees eco {}]

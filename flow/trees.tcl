@@ -212,34 +212,6 @@ proc balance_trees {label estimate {bank_lead 1.0}} {
   return $core_target
 }
 
-# pads behind a detour
-# The change stage routes its new pads through the incremental global router, which took
-# some of their links round the congested channel mouths: on eco-12's first pass two pads
-# of clock_mouth_core2_2's chain, 75 and 106 um of pin box apart, drove 353 and 243 fF
-# with 1.1 and 0.8 ns of slew, and that subtree read 7.591 ns where its balance had left it
-# at 5.330 ns; the second pass then padded every other core subtree by 19 to 23 buffers to
-# meet it. Each pad of a built subtree whose output slew at the slow corner is over the
-# limit becomes an sg13g2_buf_8, before the subtrees are balanced, so that a detour costs
-# a fraction of its delay; its nets are routed again with the change.
-proc upsize_detoured_pads {limit} {
-  set cells {}
-  foreach entry [built_subtrees] {
-    lassign $entry tree root pads leaves
-    foreach pad $pads {
-      set output [get_pins -of_objects $pad -filter "direction == output"]
-      if {[get_property $pad ref_name] in {sg13g2_buf_2 sg13g2_buf_4} &&
-          [get_property $output slew_max] > $limit} {
-        lappend cells $pad
-      }
-    }
-  }
-  foreach cell $cells {
-    replace_cell $cell sg13g2_buf_8
-  }
-  utl::info FLW 200 [format "%d clock pads over %.3f ns of output slew made sg13g2_buf_8" [llength $cells] $limit]
-  return [llength $cells]
-}
-
 # clock-pin slew
 # Sign-off limits the slew at every clock pin to 150 ps at the typical corner; route-7 had
 # 7 of 6,382 pins over it (worst 251 ps, 308 ps at the slow corner), each behind an

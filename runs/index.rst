@@ -534,12 +534,12 @@ Area is standard-cell area without the banks.
      - n/a
    * - route-22
      - as place-18, clock nets special around each repair (1c5f864)
-     - first reroute after repair with every clock route kept; running when recorded
-     - n/a
-     - n/a
-     - n/a
-     - 62
-     - n/a
+     - detailed route (resumed after repair_design), every clock route kept
+     - -0.414
+     - -6.5
+     - -0.105 (fast), -0.159 (slow)
+     - 21
+     - 0
      - n/a
 
 Records
@@ -570,4 +570,5 @@ Records
    route-14
    route-16
    route-20
+   route-22
    handoff-models

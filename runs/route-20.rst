@@ -264,4 +264,4 @@ setup repair at global route:
                                       net kept its detailed route
    =================================  ================================================
 
-Nothing after that is recorded here.
+The rest of the run is recorded in route-22.
