@@ -541,6 +541,15 @@ Area is standard-cell area without the banks.
      - 21
      - 0
      - n/a
+   * - eco-12
+     - as place-18
+     - change stage on route-22 (3e2c3cf), GDS, views, sign-off run, own checks
+     - -0.469
+     - -2.8
+     - passes
+     - n/a
+     - 0
+     - 879,955
 
 Records
 -------

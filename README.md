@@ -13,15 +13,16 @@ shift current.
 
 ![routed design, banks grey, bank-pair channels orange](runs/route.png)
 
-Routed design of run eco-11, cells coloured by unit: two columns of eight
+Routed design of run eco-12, cells coloured by unit: two columns of eight
 banks, each pair's logic fenced into its channel (orange) with buffers at
 the channel mouths, the bank merge in a square at mid-spine (red), the other
 units in the spine, pins north and west.
 
 ## Targets and measured results
 
-The block is not signed off. The sign-off figures are from two runs of
-`make signoff` of the whole chain. eco-8: a clean checkout of commit 8d61211
+The block is not signed off. The sign-off figures are from three runs of
+`make signoff` of the whole chain; the table's figures are eco-12's unless
+a row names another run. eco-8: a clean checkout of commit 8d61211
 built synthesis to routing (place-16, cts-11, route-13) at eight threads, and
 the same checkout at commit 6f11384, whose later changes touch only the
 change stage, the views, the bench and the records, ran `make signoff
@@ -30,38 +31,45 @@ of commit 6cf37d9 (the RTL of 27e963c, the mouth fences, clock nets routed
 ahead of the signals) built place-18, cts-13 and route-20 at 14 threads, and
 ran the change stage and `make signoff NUM_THREADS=14` with the views session
 of d240cde, which changes only the timing models ([record](runs/route-20.rst)).
-eco-11 is DRC clean, has one antenna net and passes the tree match, but misses
-setup by 0.933 ns, since route-20's repair dropped the routes of its clock
-nets; eco-8 misses setup by 0.099 ns. Each row names its run.
+eco-12: in a clean checkout of commit 1c5f864, which keeps the clock routes
+through the route stage's repairs, the same place-18 and cts-13 were built and
+routed at 14 threads as route-22 (resumed once from its database after
+repair_design, when a session ended), and the checkout, moved to 3e2c3cf, ran
+the change stage and `make signoff NUM_THREADS=14`
+([record](runs/route-22.rst)). eco-12 is DRC clean, passes hold, recovery and
+removal in every mode, and misses setup by 0.469 ns in func (13 endpoints)
+and 0.012 ns in capture; eco-11 missed by 0.933 ns, eco-8 by 0.099 ns.
+Each row names its run.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | lanes | 4 to 8 | 4 | bench workload |
 | spoke cycles over 4096/lanes | at most 32 | 23 (1,047 cycles a spoke) | bench workload |
 | video beat to score beat | at most 11 cycles | 11 | bench workload |
-| cells | about 35,500 (first estimate 31,000) | 35,717 counted by the sign-off run, the 16 banks included (eco-8, before the RTL change of 27e963c: 35,792; 35,808 in Yosys's count); the same netlist from two checkouts in different folders | eco-11, eco-8 |
+| cells | about 35,500 (first estimate 31,000) | 35,717 counted by the sign-off run, the 16 banks included (eco-8, before the RTL change of 27e963c: 35,792; 35,808 in Yosys's count); the same netlist from two checkouts in different folders | eco-12, eco-8 |
 | core outline | (cell area + 2.40 mm2) / 0.53 at 1.5:1 | 2,897.3 x 1,931.6 um (die 2,917.4 x 1,954.3 um) | eco-8 |
 | setup at the slow corner, placed | WNS no worse than -0.43 ns | +0.005 ns (ideal clocks, fitted wire parasitics); +0.028 ns with the RTL of 27e963c | place-16, place-17 |
 | setup and hold after the clock tree | no negative slack | setup +0.025 ns slow, hold +0.030 ns fast (placement parasitics); +0.046 ns and +0.026 ns with the RTL of 27e963c | cts-11, cts-12 |
 | scan chains | 16, lengths within 5% | 16, 395 to 402 flops (1.8%), one lockup latch | place-16 |
-| global routing | no overflow | 58 single units at bank pin edges and 71 units elsewhere on the last route (route-13: 62 and 41) | route-20 |
-| detailed routing | no DRC | 0 violations after the change stage (route-20 left 2 Metal5 shorts, route-13 3, which the change stages routed again) | eco-11, eco-8 |
-| DRC and LVS (sign-off decks) | clean | clean (eco-8: one Metal2 space violation, M2.b, at the pins of one cell; LVS clean) | eco-11 |
-| antenna rules | no violation | 1 net (route-20 255 before the change stage); eco-8: 5 | eco-11, eco-8 |
-| setup, all modes, routed | no negative slack | eco-8: -0.099 ns func slow (6 endpoints, TNS -0.235 ns), -0.045 ns capture slow (5 endpoints), shift passes; eco-11: -0.933 ns func and capture slow (165 and 150 endpoints, TNS -54.4 ns in func), -0.023 ns shift slow (1 endpoint) | eco-8, eco-11 |
-| hold, recovery and removal, all modes, routed | no negative slack | pass at both corners in every mode (eco-11: hold +0.025 ns fast) | eco-8, eco-11 |
-| slew and capacitance | within the Liberty limits | eco-8: 2 pins over the slew limit, up to 5 over the capacitance limit (bank read-data pins of pair 5); eco-11: 21 and 6 in func, 17 over the capacitance limit in shift (`scan_in` port buffers) | eco-8, eco-11 |
-| clock-pin slew and port skew | at most 150 ps (typical), 0.5 ns | eco-8: 3 of 6,382 pins over, worst 250.5 ps; eco-11: 1 of 6,383, 451.3 ps; port skew passes (eco-11: 0.498 ns) | eco-8, eco-11 |
-| static IR drop, func and shift at 1.25 x power | 2% per rail (sign-off: 1.6% at the workload's power) | func (89.98 mW): VDD 1.058%, VSS 0.951% (1.322% and 1.189% at 1.25 x); shift (68.82 mW): VDD 0.897%, VSS 0.872% (1.121% and 1.091%) | eco-11 |
-| own checks on the final netlist | pass | scan shift (65 checks), four-state reset (24), BIST with a faulty bank (38), shift edges (smallest gap 8.251 ns slow) and the tree match (register tree -0.057 ns slow, -0.075 ns fast against the core trees, limit 0.150 ns) pass; reset clear arcs fail (-2.077 ns to `s_axil_rdata`); hand-off checks (abstract, chains, timing models at three corners) pass | eco-11 |
-| control mutants caught | at least 14 of 20 | 20 of 20; of all 30, 29 caught, one surviving (a constant's bit 0 inverted in the window check of `spoke_ctrl.sv`), which `tests/formal/window_mutant.sh` proves changes no output, so no test can catch it; 30 of 30 in the run of 27e963c | eco-11; `signoff run --only lock,design,bench,coverage,mutants` of 27e963c |
+| global routing | no overflow | 16 single units at bank pin edges and 5 units elsewhere on the last route (route-20: 58 and 71) | route-22 |
+| detailed routing | no DRC | 0 violations after the route stage (48 passes) and after the change stage (route-20 left 2 Metal5 shorts) | route-22, eco-12 |
+| DRC and LVS (sign-off decks) | clean | clean (eco-8: one Metal2 space violation, M2.b, at the pins of one cell; LVS clean) | eco-12, eco-11 |
+| antenna rules | no violation | 3 nets (route-22: 318 before the change stage); eco-11: 1, eco-8: 5 | eco-12 |
+| setup, all modes, routed | no negative slack | eco-12: -0.469 ns func slow (13 endpoints, TNS -2.838 ns, a BIST data register to a bank's A_BIST_DIN), -0.012 ns capture slow (4 endpoints), shift +0.487 ns; eco-8: -0.099 ns func; eco-11: -0.933 ns | eco-12, eco-8, eco-11 |
+| hold, recovery and removal, all modes, routed | no negative slack | pass at both corners in every mode (hold +0.068 ns func fast, removal +0.583 ns) | eco-12, eco-11, eco-8 |
+| slew and capacitance | within the Liberty limits | eco-12: 8 pins over the slew limit (A_BIST_DIN of pair 2's upper bank, 0.646 ns against 0.595 ns) and 3 over the capacitance limit (313.4 fF) in every mode, none at the `scan_in` port buffers; eco-11: 21 and 6 in func, 17 in shift | eco-12, eco-11 |
+| clock-pin slew and port skew | at most 150 ps (typical), 0.5 ns | 1 of 6,383 pins over, 401.4 ps at `registers.s_axil_rdata[0]` (eco-11 451.3 ps, eco-8 3 pins); port skew passes, 0.234 ns | eco-12 |
+| static IR drop, func and shift at 1.25 x power | 2% per rail (sign-off: 1.6% at the workload's power) | func (87.80 mW): VDD 1.070%, VSS 1.016% (1.337% and 1.269% at 1.25 x); shift (67.22 mW): VDD 0.907%, VSS 0.931% (1.134% and 1.164%) | eco-12 |
+| own checks on the final netlist | pass | scan shift (65 checks), four-state reset (24), BIST with a faulty bank (38), shift edges (smallest gap 8.573 ns slow) and the tree match (register tree +0.146 ns slow, -0.008 ns fast against the core trees, limit 0.150 ns) pass; reset clear arcs fail (-1.575 ns to `s_axil_rdata`, -3.093 ns to a bank's A_BIST_DIN); hand-off checks (abstract, chains, timing models at three corners) pass | eco-12 |
+| control mutants caught | at least 14 of 20 | 20 of 20; of all 30, 29 caught, one surviving (a constant's bit 0 inverted in the window check of `spoke_ctrl.sv`), which `tests/formal/window_mutant.sh` proves changes no output, so no test can catch it; 30 of 30 in the run of 27e963c | eco-12, eco-11; `signoff run --only lock,design,bench,coverage,mutants` of 27e963c |
 
-Both `signoff run`s end SIGNOFF FAIL. eco-11's, of the current flow, passes
-routing, DRC, LVS, grid, parasitics, gate-level simulation, power, IR,
-hold and every check of the design, and leaves setup (three modes), one
-antenna net, electrical limits and one clock pin's slew open under their
-pending rows. Its record is [runs/signoff.csv](runs/signoff.csv), written by
-that run with `--record`. eco-8's run failed or stopped in grid, parasitics,
+eco-12's `signoff run` ends SIGNOFF OPEN: it passes routing, DRC, LVS,
+grid, parasitics, gate-level simulation, power, IR, hold, recovery and
+removal and every check of the design, and leaves setup (func and
+capture), three antenna nets, electrical limits and one clock pin's slew
+open under their pending rows. Its record is
+[runs/signoff.csv](runs/signoff.csv), written by that run with `--record`.
+eco-11's ended SIGNOFF FAIL with the pending rows of its day. eco-8's run failed or stopped in grid, parasitics,
 gate-level simulation, power and IR on two faults of the flow, both fixed
 since; on a copy of eco-8 patched by the change stage's last step these
 checks passed ([record](runs/route-13.rst)). Earlier runs are in
@@ -89,14 +97,16 @@ placement ([record](runs/repeatability.rst)), the reset trees
 ([record](runs/reset-tree.rst)), the route stage's repair on kept global
 routes ([record](runs/route-12.rst)), a change stage that keeps routed
 wires and puts antenna diodes on kept guides ([record](runs/eco-6.rst)),
-port buffers on every input, the hand-off views with their checks, and two
-`make signoff` runs of the whole chain (eco-8, eco-11). On eco-11 these pass:
-routing, DRC, LVS, hold, recovery and removal in every mode, port skew, IR
-in both cases, equivalence, crossings, structure, constraints and
-exceptions, bench, coverage, control mutants, and the own checks on the
-final netlist except the reset clear arcs: scan shift, four-state reset,
-shift edges, BIST with a faulty bank, the tree match, and the hand-off
-checks of the abstract, the chain listing and the timing models.
+port buffers on every input, the hand-off views with their checks, clock
+routes that survive the route stage's repairs, and three `make signoff`
+runs of the whole chain (eco-8, eco-11, eco-12). On eco-12 these pass:
+routing, DRC, LVS, hold, recovery and removal in every mode, setup in
+shift, port skew, IR in both cases, equivalence, crossings, structure,
+constraints and exceptions, bench, coverage, control mutants, and the own
+checks on the final netlist except the reset clear arcs: scan shift,
+four-state reset, shift edges, BIST with a faulty bank, the tree match, and
+the hand-off checks of the abstract, the chain listing and the timing
+models.
 
 Changed since eco-8 and run in eco-11 ([record](runs/route-14.rst),
 [record](runs/route-16.rst), [record](runs/route-20.rst)):
@@ -125,44 +135,51 @@ Changed since eco-8 and run in eco-11 ([record](runs/route-14.rst),
   the fix, the models match the block within 1.5 ps at each corner, and
   eco-11's within 1.3 ps ([record](runs/handoff-models.rst)).
 
-Changed since eco-11, not yet through a route stage:
+Changed since eco-11 and run in eco-12 ([record](runs/route-22.rst)):
 - In route-20, repair_design dropped the detailed routes of 1,500 of the
   1,610 clock nets routed ahead of the signals, and the global router routed
-  them again round the congested corridors (the bank trunk 1.062 pF, hold
-  -1.459 ns at pair 2's upper bank at global route); eco-11 inherited that
-  tree. Holding the clock nets dont_touch (3705ee3) kept them in a session
-  started from a saved database, but not in the stage's own order (route-21,
-  stopped at its first reroute, and an own session); making them special
-  around each repair kept all 1,610 in that order (1c5f864). route-22, on
-  that commit, kept every clock route through its repair_design and first
-  reroute (39 and 23 overflow units), and was running at setup repair when
-  these records were written.
+  them again round the congested corridors; eco-11 inherited that tree.
+  Holding the clock nets dont_touch (3705ee3) did not keep them in the
+  stage's own order (route-21); making them special around each repair
+  (1c5f864) kept all 1,610 through route-22's every global route. On the
+  route stage's extraction route-22 read setup -0.414 ns and hold -0.105 ns
+  fast, where route-20 read -1.375 ns and -1.140 ns.
+- The change stage's repair_design runs with the case analysis lifted
+  (3e2c3cf), which took the `scan_in` port buffers off the electrical list.
+
+Changed since eco-12, not yet through a change stage: eco-12's second pass
+padded every core subtree by some 21 buffers to meet one that two detoured
+pad links had made 2.26 ns late, so the core clocks arrive at 7.4 ns at the
+slow corner. The change stage now gives every detoured changed net its pin
+box as guide and makes pads over 0.3 ns of slew sg13g2_buf_8 (b5cfeb5); in
+own sessions on eco-12's first-pass databases that subtree read 5.636
+instead of 7.591 ns, and setup -0.206 instead of -1.866 ns. eco-13 runs it
+on route-22's database and was running when these records were written.
 
 Open, in `signoff/pending`:
-- Setup: eco-11 misses by 0.933 ns in func and capture (165 and 150
-  endpoints) and by 0.023 ns in shift; eco-8 missed by 0.099 ns. eco-11's
-  tree came through global routes that had lost the clock routes (above).
-  On route-20's global routes, each repair round's gain was lost in the
-  route that followed (round 2: -0.918 ns on its own routes, -3.338 ns
-  after the incremental route).
-- One net over the antenna rules after eight rounds of diodes (eco-11).
-- 21 pins over the slew limit and up to 6 over the capacitance limit in
-  func, and 17 over the capacitance limit in shift at the `scan_in` port
-  buffers (eco-11).
-- One register-tree clock pin over 150 ps at the typical corner (451.3 ps,
-  eco-11).
-- The reset clear arcs: on eco-11 the core reset reaches `s_axil_rdata` 2.077
-  ns late through the clear arc of `control.last_azimuth[0]` and six hold
-  delay cells that the change stage put on that register read path; the
-  RTL change of 27e963c removed the clear arc of eco-8's path.
-- One surviving mutant of the full draw in eco-11's run (the window check's
+- Setup: eco-12 misses by 0.469 ns in func (13 endpoints, a BIST data
+  register of pair 7 to its lower bank's A_BIST_DIN) and by 0.012 ns in
+  capture; shift passes. eco-8 missed by 0.099 ns and eco-11 by 0.933 ns.
+- Three nets over the antenna rules after nine rounds of diodes (eco-12).
+- 8 bank pins over their slew limit and 3 register outputs over the
+  capacitance limit in every mode (eco-12).
+- One register-tree clock pin over 150 ps at the typical corner (401.4 ps,
+  eco-12).
+- The reset clear arcs: on eco-12 the core reset reaches `s_axil_rdata`
+  1.575 ns late and a bank's BIST data pin 3.093 ns late, through the clear
+  arcs of the registers in front of them; the RTL change of 27e963c removed
+  the clear arc of eco-8's path.
+- One surviving mutant of the full draw in eco-11's and eco-12's runs (the window check's
   comparison with a constant whose bit 0 is inverted, at bank 0). No test can
   catch it: `tests/formal/window_mutant.sh` proves with a SAT solver that the
   window check's output is the same for every input with and without it (bank 0's
   compare is used only when bank 0 is at most 7 ahead of the pending spoke's
-  bank p, that is p = 0 or p of 9 or more, where 0 < p and 1 < p agree), and fails on the same change at bank 9. The command's own proof ended
+  bank p, that is p = 0 or p of 9 or more, where 0 < p and 1 < p agree), and
+  fails on the same change at bank 9. The command's own proof ended
   undecided at its time limit, so it still counts the mutant as a survivor.
-- Release 1.0 has not been made: the closure is not at an end.
+- Release 1.0 has not been made: the closure is not at an end, and eco-12's
+  route stage was resumed from a saved database, so a clean rebuild of its
+  commit would not print its figures.
 
 ## Hand-off views
 
