@@ -158,8 +158,12 @@ proc upsize_detoured_pads {limit} {
       }
     }
   }
+  # The tree stage holds its pads FIRM, which the legalizer does not move, so a pad made
+  # larger is set free to be placed again with the change's new cells (eco-13's first
+  # try stopped on 14 overlaps, DPL-0033).
   foreach cell $cells {
     replace_cell $cell sg13g2_buf_8
+    [sta::sta_to_db_inst $cell] setPlacementStatus PLACED
   }
   utl::info FLW 200 [format "%d clock pads over %.3f ns of output slew made sg13g2_buf_8" [llength $cells] $limit]
   return [llength $cells]
