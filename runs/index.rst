@@ -550,6 +550,15 @@ Area is standard-cell area without the banks.
      - n/a
      - 0
      - 879,955
+   * - eco-13
+     - as place-18
+     - change stage on route-22 with detour guides and pad upsizing (b5cfeb5); stopped in its first placement check on overlaps at the upsized pads (DPL-0033), tried again with d92eae5, running when recorded
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Records
 -------

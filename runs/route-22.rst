@@ -173,5 +173,14 @@ so that the core clocks arrive at about 7.4 ns at the slow corner (clock_arrival
 
 b5cfeb5 puts both into the change stage: the pin-box guides for every detoured changed net
 (straighten_detours, after each global route of the changed nets), and the pads over 0.3
-ns of slew made sg13g2_buf_8 ahead of each balance (upsize_detoured_pads). eco-13 runs it
-on route-22's database; it was running when this record was written.
+ns of slew made sg13g2_buf_8 ahead of each balance (upsize_detoured_pads).
+
+eco-13 runs the change stage on route-22's database, in a clean checkout with route-22's
+stage outputs copied in. Its first try (b5cfeb5) made 13 pads sg13g2_buf_8, read the
+latest core subtree at 5.030 ns and the latest bank subtree at 2.881 ns (eco-12: 5.366
+and 3.224 ns), added 155 pads (eco-12: 179), and stopped in the first pass's placement
+check on 14 overlaps at the upsized pads (DPL-0033): the tree stage holds its pads FIRM,
+and the legalizer does not move them. d92eae5 sets an upsized pad PLACED; an own session
+on route-22's database legalized the 13 pads and passed the placement check, and failed
+as eco-13 did without the change. The second try was running when this record was
+written.

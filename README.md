@@ -151,10 +151,12 @@ Changed since eco-12, not yet through a change stage: eco-12's second pass
 padded every core subtree by some 21 buffers to meet one that two detoured
 pad links had made 2.26 ns late, so the core clocks arrive at 7.4 ns at the
 slow corner. The change stage now gives every detoured changed net its pin
-box as guide and makes pads over 0.3 ns of slew sg13g2_buf_8 (b5cfeb5); in
-own sessions on eco-12's first-pass databases that subtree read 5.636
-instead of 7.591 ns, and setup -0.206 instead of -1.866 ns. eco-13 runs it
-on route-22's database and was running when these records were written.
+box as guide and makes pads over 0.3 ns of slew sg13g2_buf_8 (b5cfeb5,
+d92eae5); in own sessions on eco-12's first-pass databases that subtree read
+5.636 instead of 7.591 ns, and setup -0.206 instead of -1.866 ns. eco-13
+runs it on route-22's database: its first try stopped on overlaps at the
+upsized pads, which d92eae5 fixes, and the second was running when these
+records were written.
 
 Open, in `signoff/pending`:
 - Setup: eco-12 misses by 0.469 ns in func (13 endpoints, a BIST data
