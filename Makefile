@@ -106,8 +106,15 @@ $(FLOW_BUILD)/5_place.odb $(FLOW_BUILD)/5_place.def &: $(STAMPS)/place.sha256
 $(FLOW_BUILD)/6_cts.odb: $(STAMPS)/cts.sha256
 	$(OPENROAD) -log $(LOGS)/6_cts.log flow/cts.tcl
 
+# The route stage runs in two sessions, split after repair_design (see flow/route.tcl);
+# ROUTE_RESUME given on the command line runs one session from that saved database.
 $(FLOW_BUILD)/7_route.odb $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def &: $(STAMPS)/route.sha256
-	$(OPENROAD) -log $(LOGS)/7_route.log flow/route.tcl
+	if [ -z "$$ROUTE_RESUME" ]; then \
+	  ROUTE_STOP=design $(OPENROAD) -log $(LOGS)/7_route_part1.log flow/route.tcl || exit 1; \
+	  ROUTE_RESUME=design $(OPENROAD) -log $(LOGS)/7_route.log flow/route.tcl; \
+	else \
+	  $(OPENROAD) -log $(LOGS)/7_route.log flow/route.tcl; \
+	fi
 
 # The change on the routed database rewrites final.odb and final.def, which the route
 # stage wrote first. It is in the chain unless ECO=0.

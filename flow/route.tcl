@@ -5,7 +5,18 @@ source [file dirname [info script]]/tree_nets.tcl
 source [file dirname [info script]]/clock_routes.tcl
 # ROUTE_RESUME=1 starts again from the global-route database of an earlier run of this
 # stage, and ROUTE_RESUME=design from its database after repair_design, for changes after
-# them.
+# them. ROUTE_STOP=design ends the stage once that database is written.
+#
+# make runs the stage in two sessions, the first with ROUTE_STOP=design and the second
+# with ROUTE_RESUME=design. Run straight through in one session from a clean checkout of
+# 657a011 (release-1, runs/release-1.rst), the stage lost the detailed routes of 526 of
+# the 1,610 clock nets routed ahead of the signals in its first incremental repair round
+# and 589 by the second (FLW-0198), and stopped in the third on RSZ-0074 (a global route
+# that reached 7 of its net's 8 pins). route-22, the same steps on the same database
+# (its 7_groute_design.odb writes the same DEF as release-1's) resumed in a new session
+# after repair_design, kept all 1,610 and routed to 0 violations. The cause inside the
+# one session is not found; the new session starts the global router from the database
+# alone.
 set resume [expr {[info exists ::env(ROUTE_RESUME)] ? $::env(ROUTE_RESUME) : ""}]
 switch $resume {
   "" { load_block $build/6_cts.odb }
@@ -122,6 +133,10 @@ if {$resume eq ""} {
   show_clock_nets $hidden
   reroute_after_repair
   write_db $build/7_groute_design.odb
+  if {[info exists ::env(ROUTE_STOP)] && $::env(ROUTE_STOP) eq "design"} {
+    utl::info FLW 202 "stopped after repair_design, to go on in a new session"
+    exit
+  }
 }
 if {$resume eq "design"} {
   file delete $congestion
@@ -176,10 +191,13 @@ if {$resume in {"" design}} {
     } message]
     show_clock_nets $hidden
     if {$failed} {
-      if {![string match GRT-* $message]} {
+      # RSZ-0074 is the repair finding a kept global route that misses one of its net's
+      # pins (release-1, round 3): the same kind of fault of the kept routes, with the
+      # same way out.
+      if {![string match GRT-* $message] && ![string match *RSZ-0074* $message]} {
         error $message
       }
-      utl::warn FLW 194 "incremental repair round $round stopped in the global router ($message), routed again from scratch"
+      utl::warn FLW 194 "incremental repair round $round stopped on the kept global routes ($message), routed again from scratch"
       settle_cells $block
       legalize
       file delete $congestion

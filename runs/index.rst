@@ -552,7 +552,17 @@ Area is standard-cell area without the banks.
      - 879,955
    * - eco-13
      - as place-18
-     - change stage on route-22 with detour guides and pad upsizing (b5cfeb5); stopped in its first placement check on overlaps at the upsized pads (DPL-0033), tried again with d92eae5, running when recorded
+     - change stage on route-22 with detour guides and pad upsizing (b5cfeb5); stopped in its first placement check on overlaps at the upsized pads (DPL-0033); tried again with d92eae5, stopped in its first detailed route when its session ended, no figures
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+
+   * - release-1
+     - as place-18
+     - make signoff from a clean checkout of 657a011: synthesis to the tree byte-identical to route-22's; the route stage, in one session, lost 589 clock routes by its second repair round and stopped in the third on RSZ-0074
      - n/a
      - n/a
      - n/a
@@ -590,3 +600,4 @@ Records
    route-20
    route-22
    handoff-models
+   release-1

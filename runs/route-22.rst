@@ -182,5 +182,8 @@ and 3.224 ns), added 155 pads (eco-12: 179), and stopped in the first pass's pla
 check on 14 overlaps at the upsized pads (DPL-0033): the tree stage holds its pads FIRM,
 and the legalizer does not move them. d92eae5 sets an upsized pad PLACED; an own session
 on route-22's database legalized the 13 pads and passed the placement check, and failed
-as eco-13 did without the change. The second try was running when this record was
-written.
+as eco-13 did without the change. The second try (d92eae5) passed the first pass's
+placement check, gave 108 detoured changed nets their pin box as guide (FLW-0201) and had
+begun the first pass's detailed route of 1,097 changed nets when the session that ran it
+ended; it left no routed database and no figures, and was not started again, since the
+release run (runs/release-1.rst) runs the same change stage from a clean checkout.
