@@ -186,5 +186,5 @@ if {[llength $read_registers] == 0} {
 report_checks -path_delay max -corner slow -from $read_registers -group_path_count 5 \
   -fields {slew cap fanout} -digits 3 > $reports/place_read_path.txt
 
-report_design_area > $reports/place_area.txt
+tee -file $reports/place_area.txt {report_design_area}
 report_worst_slack -max -digits 3

@@ -230,7 +230,7 @@ if {$resume in {"" design}} {
   estimate_parasitics -global_routing
   write_timing_summary $reports/groute_timing.txt
   report_paths groute
-  report_wire_length -global_route -summary > $reports/groute_wire_length.txt
+  tee -file $reports/groute_wire_length.txt {report_wire_length -global_route -summary}
   write_db $build/7_groute.odb
   # ROUTE_STOP=groute ends the stage here, to judge a change at global route
   if {[info exists ::env(ROUTE_STOP)] && $::env(ROUTE_STOP) eq "groute"} {
@@ -323,8 +323,8 @@ if {[file exists $drc_report]} {
   close $stream
 }
 utl::info FLW 72 "router violations: $violations"
-report_wire_length -detailed_route -summary > $reports/route_wire_length.txt
-report_design_area > $reports/route_area.txt
+tee -file $reports/route_wire_length.txt {report_wire_length -detailed_route -summary}
+tee -file $reports/route_area.txt {report_design_area}
 
 # timing with extracted parasitics
 # The rules hold one process corner, so both timing corners take the same extraction.
