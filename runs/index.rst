@@ -552,13 +552,13 @@ Area is standard-cell area without the banks.
      - 879,955
    * - eco-13
      - as place-18
-     - change stage on route-22 with detour guides and pad upsizing (b5cfeb5); stopped in its first placement check on overlaps at the upsized pads (DPL-0033); tried again with d92eae5, stopped in its first detailed route when its session ended, no figures
+     - change stage on route-22 with detour guides and pad upsizing (d92eae5; the first try, b5cfeb5, stopped on DPL-0033, the second when its session ended), GDS, views, sign-off run, own checks
+     - +0.123
+     - 0.0
+     - -0.086 (fast)
      - n/a
-     - n/a
-     - n/a
-     - n/a
-     - n/a
-     - n/a
+     - 0
+     - 870,772
 
    * - release-1
      - as place-18

@@ -185,5 +185,91 @@ on route-22's database legalized the 13 pads and passed the placement check, and
 as eco-13 did without the change. The second try (d92eae5) passed the first pass's
 placement check, gave 108 detoured changed nets their pin box as guide (FLW-0201) and had
 begun the first pass's detailed route of 1,097 changed nets when the session that ran it
-ended; it left no routed database and no figures, and was not started again, since the
-release run (runs/release-1.rst) runs the same change stage from a clean checkout.
+ended; it left no routed database and no figures. When the release run (runs/release-1.rst)
+stopped in its route stage, the second try was run again from the start, in the same
+checkout at d92eae5 with route-22's stage outputs, at 14 threads: ``make final`` and
+``make signoff``.
+
+The change stage of eco-13 against eco-12's, on the same route-22 database (the stage's
+own figures, on its own extraction of each pass; FLW-0125, FLW-0136, FLW-0162, FLW-0163
+and the stage's reports ``eco_before.txt``, ``eco_pass1.txt``, ``eco_after.txt``):
+
+.. code-block:: text
+
+   step                                  eco-12 (3e2c3cf)        eco-13 (d92eae5)
+   ====================================  ======================  ======================
+   before the change, slow setup / hold  -1.056 / -0.253 ns      the same
+   pass 1 pads made sg13g2_buf_8         none                    13
+   pass 1 latest core / bank subtree     5.366 / 3.224 ns        5.030 / 2.881 ns
+   pass 1 pads added                     179                     155
+   pass 1 detoured nets given guides     none                    108 of 1,097
+   pass 1 extraction, slow setup / hold  -1.866 / -1.155 ns      -0.266 / +0.172 ns
+   pass 1 extraction, fast hold          -0.419 ns               +0.039 ns
+   pass 2 latest core subtree            7.591 ns                5.386 ns
+   pass 2 pads added                     275                     27
+   after, slow setup (TNS)               -0.559 ns (-15.649)     -0.019 ns (-0.063)
+   after, slow hold                      +0.253 ns               +0.354 ns
+   after, fast hold (TNS)                +0.025 ns               -0.123 ns (-9.357)
+   diode rounds, nets (FLW-0127)         322, 26, 10, 7;         320, 17, 7, 5;
+                                         19, 5, 3                11, 5, 4
+   router violations, each route         0                       0
+   nets routed again, all rounds         5,762                   3,106
+   ====================================  ======================  ======================
+
+The detour guides and the pad upsizing did what the own sessions had shown: the second
+pass's latest core subtree stayed within 0.36 ns of the first's, and setup on the
+stage's extraction came to -0.019 ns. Fast hold ended 0.123 ns short (FLW-0168, hold
+worse after the change): the second pass's repair read +0.120 ns fast on its new nets
+without wire (FLW-0159), and the routed nets took it below zero.
+
+eco-13's sign-off run (``make signoff NUM_THREADS=14`` in the same checkout, SIGNOFF OPEN:
+every failure on the pending list) against eco-12's:
+
+.. code-block:: text
+
+   Check                      eco-13                                         eco-12
+   =========================  =============================================  ===============
+   setup, slow                pass in every mode: func and capture +0.123    -0.469 func,
+                              ns, shift +0.489 ns                            -0.012 capture
+   hold                       func fast -0.086 ns (134 of 15,167 endpoints,  +0.068 ns
+                              TNS -4.047 ns, pair 2's write_data_q[62] to
+                              its lower bank's A_DIN[62]); shift and
+                              capture +0.121 ns fast; slow +0.371 ns
+   recovery, removal          pass                                           pass
+   antenna                    4 nets (212.0 on Metal3, 450.2 and 248.9 on    3 nets
+                              Metal2 at channel_entry cells, one more)
+   electrical, slow           8 slew pins (A_BIST_DIN[38] to [41] of both    8 slew, 3
+                              banks of pair 2, 0.628 against 0.595 ns), 1    capacitance
+                              capacitance pin (pair 2 bank 0 A_DOUT[4],
+                              67.9 against 64 fF), in every mode
+   clock-pin slew, typical    1 of 6,383 pins, 318.4 ps at                   401.4 ps
+                              registers.s_axil_rdata[0]/CLK
+   clock arrival, slow        clk_core 5.161 ns, clk_reg 5.219 ns            7.399, 7.548
+   port skew                  0.242 ns                                       0.234 ns
+   DRC, LVS, routing          clean, pass, 0 router violations               the same
+   IR                         func 86.96 mW: VDD 1.066%, VSS 1.012%; shift   1.070%, 0.931%
+                              66.44 mW: VDD 0.904%, VSS 0.927%
+   cells, cell area           35,717 cells; 870,772 um2 placed               879,955 um2
+   mutants                    30 of 30 caught (1 others proved equivalent,   29 of 30
+                              1 set aside), control 20 of 20
+   tree match (own)           +0.055 ns slow, -0.054 ns fast (limit 0.150)   +0.146, -0.008
+   scan shift, four-state,    pass (65, 24, 8 with the smallest gap 8.912    pass
+   shift edges, BIST          ns slow, 38)
+   reset clear arcs (own)     fail at the slow corner: core reset to         -1.575, -3.093,
+                              s_axil_rdata -1.214 ns, to 393 other           -0.097
+                              registers -1.374 ns (A_BIST_DIN[54] of pair
+                              7 bank 0); register reset +0.190 ns
+   hand-off IR, LEF, chains,  pass (IR at 1.25 x: func VDD 1.332%, VSS       pass
+   Liberty at three corners   1.265%; shift VDD 1.129%, VSS 1.159%)
+   =========================  =============================================  ===============
+
+The hold miss at pair 2's lower bank: the bank's A_CLK arrives at 2.002 ns at the fast
+corner, 0.75 ns of it in the link from the tree stage's pad clock_pad_bank_2_0 (at 996,
+1202 um) to its subtree's first buffer (at 514, 1217 um), a 497 um pin box that carries
+519 fF on the extraction; pass 1's global route had taken that net 3,290 um for a
+500 um box (FLW-0169) and given it its pin box as guide. The launching register's clock
+(the core2 subtree, 2.106 ns) leads by only 0.1 ns, so the bank's 0.347 ns hold time is
+not covered. The hold repair of the second pass read +0.120 ns fast before the new nets
+were routed. Not yet measured: the routed length of that link, and whether its detailed
+route followed the guide.
+

@@ -13,15 +13,15 @@ shift current.
 
 ![routed design, banks grey, bank-pair channels orange](runs/route.png)
 
-Routed design of run eco-12, cells coloured by unit: two columns of eight
+Routed design of run eco-13, cells coloured by unit: two columns of eight
 banks, each pair's logic fenced into its channel (orange) with buffers at
 the channel mouths, the bank merge in a square at mid-spine (red), the other
 units in the spine, pins north and west.
 
 ## Targets and measured results
 
-The block is not signed off. The sign-off figures are from three runs of
-`make signoff` of the whole chain; the table's figures are eco-12's unless
+The block is not signed off. The sign-off figures are from four runs of
+`make signoff` of the whole chain; the table's figures are eco-13's unless
 a row names another run. eco-8: a clean checkout of commit 8d61211
 built synthesis to routing (place-16, cts-11, route-13) at eight threads, and
 the same checkout at commit 6f11384, whose later changes touch only the
@@ -31,45 +31,50 @@ of commit 6cf37d9 (the RTL of 27e963c, the mouth fences, clock nets routed
 ahead of the signals) built place-18, cts-13 and route-20 at 14 threads, and
 ran the change stage and `make signoff NUM_THREADS=14` with the views session
 of d240cde, which changes only the timing models ([record](runs/route-20.rst)).
-eco-12: in a clean checkout of commit 1c5f864, which keeps the clock routes
-through the route stage's repairs, the same place-18 and cts-13 were built and
-routed at 14 threads as route-22 (resumed once from its database after
-repair_design, when a session ended), and the checkout, moved to 3e2c3cf, ran
-the change stage and `make signoff NUM_THREADS=14`
-([record](runs/route-22.rst)). eco-12 is DRC clean, passes hold, recovery and
-removal in every mode, and misses setup by 0.469 ns in func (13 endpoints)
-and 0.012 ns in capture; eco-11 missed by 0.933 ns, eco-8 by 0.099 ns.
-Each row names its run.
+eco-12 and eco-13: in a clean checkout of commit 1c5f864, which keeps the
+clock routes through the route stage's repairs, the same place-18 and cts-13
+were built and routed at 14 threads as route-22 (resumed once from its
+database after repair_design, when a session ended); eco-12 ran the change
+stage of 3e2c3cf on it and `make signoff NUM_THREADS=14`, and eco-13, in a
+checkout of d92eae5 with route-22's stage outputs, the change stage of
+d92eae5 (detour guides and pad upsizing) and `make signoff NUM_THREADS=14`
+([record](runs/route-22.rst)). eco-13 passes setup in every mode (func
++0.123 ns), is DRC and LVS clean, and misses hold at the fast corner in func
+by 0.086 ns (134 endpoints at bank data pins); eco-12 missed setup by
+0.469 ns, eco-11 by 0.933 ns, eco-8 by 0.099 ns. No run has yet come from
+one uninterrupted `make signoff` of a clean checkout with these figures: the
+first such run (release-1, [record](runs/release-1.rst)) stopped in the
+route stage. Each row names its run.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | lanes | 4 to 8 | 4 | bench workload |
 | spoke cycles over 4096/lanes | at most 32 | 23 (1,047 cycles a spoke) | bench workload |
 | video beat to score beat | at most 11 cycles | 11 | bench workload |
-| cells | about 35,500 (first estimate 31,000) | 35,717 counted by the sign-off run, the 16 banks included (eco-8, before the RTL change of 27e963c: 35,792; 35,808 in Yosys's count); the same netlist from two checkouts in different folders | eco-12, eco-8 |
+| cells | about 35,500 (first estimate 31,000) | 35,717 counted by the sign-off run, the 16 banks included (eco-8, before the RTL change of 27e963c: 35,792; 35,808 in Yosys's count); the same netlist from checkouts in different folders, byte for byte (release-1 against route-22's checkout) | eco-13, eco-8, release-1 |
 | core outline | (cell area + 2.40 mm2) / 0.53 at 1.5:1 | 2,897.3 x 1,931.6 um (die 2,917.4 x 1,954.3 um) | eco-8 |
 | setup at the slow corner, placed | WNS no worse than -0.43 ns | +0.005 ns (ideal clocks, fitted wire parasitics); +0.028 ns with the RTL of 27e963c | place-16, place-17 |
 | setup and hold after the clock tree | no negative slack | setup +0.025 ns slow, hold +0.030 ns fast (placement parasitics); +0.046 ns and +0.026 ns with the RTL of 27e963c | cts-11, cts-12 |
 | scan chains | 16, lengths within 5% | 16, 395 to 402 flops (1.8%), one lockup latch | place-16 |
 | global routing | no overflow | 16 single units at bank pin edges and 5 units elsewhere on the last route (route-20: 58 and 71) | route-22 |
-| detailed routing | no DRC | 0 violations after the route stage (48 passes) and after the change stage (route-20 left 2 Metal5 shorts) | route-22, eco-12 |
-| DRC and LVS (sign-off decks) | clean | clean (eco-8: one Metal2 space violation, M2.b, at the pins of one cell; LVS clean) | eco-12, eco-11 |
-| antenna rules | no violation | 3 nets (route-22: 318 before the change stage); eco-11: 1, eco-8: 5 | eco-12 |
-| setup, all modes, routed | no negative slack | eco-12: -0.469 ns func slow (13 endpoints, TNS -2.838 ns, a BIST data register to a bank's A_BIST_DIN), -0.012 ns capture slow (4 endpoints), shift +0.487 ns; eco-8: -0.099 ns func; eco-11: -0.933 ns | eco-12, eco-8, eco-11 |
-| hold, recovery and removal, all modes, routed | no negative slack | pass at both corners in every mode (hold +0.068 ns func fast, removal +0.583 ns) | eco-12, eco-11, eco-8 |
-| slew and capacitance | within the Liberty limits | eco-12: 8 pins over the slew limit (A_BIST_DIN of pair 2's upper bank, 0.646 ns against 0.595 ns) and 3 over the capacitance limit (313.4 fF) in every mode, none at the `scan_in` port buffers; eco-11: 21 and 6 in func, 17 in shift | eco-12, eco-11 |
-| clock-pin slew and port skew | at most 150 ps (typical), 0.5 ns | 1 of 6,383 pins over, 401.4 ps at `registers.s_axil_rdata[0]` (eco-11 451.3 ps, eco-8 3 pins); port skew passes, 0.234 ns | eco-12 |
-| static IR drop, func and shift at 1.25 x power | 2% per rail (sign-off: 1.6% at the workload's power) | func (87.80 mW): VDD 1.070%, VSS 1.016% (1.337% and 1.269% at 1.25 x); shift (67.22 mW): VDD 0.907%, VSS 0.931% (1.134% and 1.164%) | eco-12 |
-| own checks on the final netlist | pass | scan shift (65 checks), four-state reset (24), BIST with a faulty bank (38), shift edges (smallest gap 8.573 ns slow) and the tree match (register tree +0.146 ns slow, -0.008 ns fast against the core trees, limit 0.150 ns) pass; reset clear arcs fail (-1.575 ns to `s_axil_rdata`, -3.093 ns to a bank's A_BIST_DIN); hand-off checks (abstract, chains, timing models at three corners) pass | eco-12 |
-| control mutants caught | at least 14 of 20 | 20 of 20; of all 30, 29 caught, one surviving (a constant's bit 0 inverted in the window check of `spoke_ctrl.sv`), which `tests/formal/window_mutant.sh` proves changes no output, so no test can catch it; 30 of 30 in the run of 27e963c | eco-12, eco-11; `signoff run --only lock,design,bench,coverage,mutants` of 27e963c |
+| detailed routing | no DRC | 0 violations after the route stage (48 passes) and after every route of the change stage (route-20 left 2 Metal5 shorts) | route-22, eco-13 |
+| DRC and LVS (sign-off decks) | clean | clean (eco-8: one Metal2 space violation, M2.b, at the pins of one cell; LVS clean) | eco-13, eco-12 |
+| antenna rules | no violation | 4 nets (route-22: 318 before the change stage); eco-12: 3, eco-11: 1, eco-8: 5 | eco-13 |
+| setup, all modes, routed | no negative slack | pass in every mode at both corners: func and capture +0.123 ns, shift +0.489 ns at the slow corner; eco-12: -0.469 ns func, eco-11: -0.933 ns, eco-8: -0.099 ns | eco-13 |
+| hold, recovery and removal, all modes, routed | no negative slack | hold misses in func at the fast corner by 0.086 ns (134 endpoints at pair 2's bank data pins, TNS -4.047 ns), and passes in shift and capture (+0.121 ns fast) and at the slow corner (+0.371 ns); recovery and removal pass; eco-12 passed hold (+0.068 ns) | eco-13, eco-12 |
+| slew and capacitance | within the Liberty limits | 8 pins over the slew limit (A_BIST_DIN[38] to [41] of pair 2's banks, 0.628 ns against 0.595 ns) and 1 over the capacitance limit (a bank's A_DOUT[4], 67.9 fF against 64 fF) in every mode; eco-12: 8 and 3, eco-11: 21 and 6 | eco-13 |
+| clock-pin slew and port skew | at most 150 ps (typical), 0.5 ns | 1 of 6,383 pins over, 318.4 ps at `registers.s_axil_rdata[0]` (eco-12 401.4 ps, eco-11 451.3 ps); port skew passes, 0.242 ns | eco-13 |
+| static IR drop, func and shift at 1.25 x power | 2% per rail (sign-off: 1.6% at the workload's power) | func (86.96 mW): VDD 1.066%, VSS 1.012%; shift (66.44 mW): VDD 0.904%, VSS 0.927% (1.332%, 1.265%, 1.129% and 1.159% at 1.25 x, from the hand-off IR reports) | eco-13 |
+| own checks on the final netlist | pass | scan shift (65 checks), four-state reset (24), BIST with a faulty bank (38), shift edges (smallest gap 8.912 ns slow) and the tree match (register tree +0.055 ns slow, -0.054 ns fast against the core trees, limit 0.150 ns) pass; reset clear arcs fail (-1.214 ns to `s_axil_rdata`, -1.374 ns to a bank's A_BIST_DIN, both from the core reset at the slow corner); hand-off checks (abstract, chains, timing models at three corners) pass | eco-13 |
+| control mutants caught | at least 14 of 20 | 20 of 20; of the full draw "30 of 30 caught (1 others proved equivalent, 1 set aside)" in the command's words, where eco-12 counted one survivor (a constant's bit 0 inverted in the window check of `spoke_ctrl.sv`), which `tests/formal/window_mutant.sh` proves changes no output | eco-13, eco-12 |
 
-eco-12's `signoff run` ends SIGNOFF OPEN: it passes routing, DRC, LVS,
-grid, parasitics, gate-level simulation, power, IR, hold, recovery and
-removal and every check of the design, and leaves setup (func and
-capture), three antenna nets, electrical limits and one clock pin's slew
-open under their pending rows. Its record is
+eco-13's `signoff run` ends SIGNOFF OPEN: it passes routing, DRC, LVS,
+grid, parasitics, gate-level simulation, power, IR, setup in every mode,
+recovery and removal and every check of the design, and leaves hold at the
+fast corner in func, four antenna nets, electrical limits and one clock
+pin's slew open under their pending rows. Its record is
 [runs/signoff.csv](runs/signoff.csv), written by that run with `--record`.
-eco-11's ended SIGNOFF FAIL with the pending rows of its day. eco-8's run failed or stopped in grid, parasitics,
+eco-12's ended SIGNOFF OPEN with setup open; eco-11's ended SIGNOFF FAIL with the pending rows of its day. eco-8's run failed or stopped in grid, parasitics,
 gate-level simulation, power and IR on two faults of the flow, both fixed
 since; on a copy of eco-8 patched by the change stage's last step these
 checks passed ([record](runs/route-13.rst)). Earlier runs are in
@@ -98,15 +103,15 @@ placement ([record](runs/repeatability.rst)), the reset trees
 routes ([record](runs/route-12.rst)), a change stage that keeps routed
 wires and puts antenna diodes on kept guides ([record](runs/eco-6.rst)),
 port buffers on every input, the hand-off views with their checks, clock
-routes that survive the route stage's repairs, and three `make signoff`
-runs of the whole chain (eco-8, eco-11, eco-12). On eco-12 these pass:
-routing, DRC, LVS, hold, recovery and removal in every mode, setup in
-shift, port skew, IR in both cases, equivalence, crossings, structure,
-constraints and exceptions, bench, coverage, control mutants, and the own
-checks on the final netlist except the reset clear arcs: scan shift,
-four-state reset, shift edges, BIST with a faulty bank, the tree match, and
-the hand-off checks of the abstract, the chain listing and the timing
-models.
+routes that survive the route stage's repairs, and four `make signoff`
+runs of the whole chain (eco-8, eco-11, eco-12, eco-13). On eco-13 these
+pass: routing, DRC, LVS, setup in every mode at both corners, hold in shift
+and capture and at the slow corner, recovery and removal, port skew, IR in
+both cases, equivalence, crossings, structure, constraints and exceptions,
+bench, coverage, mutants, and the own checks on the final netlist except
+the reset clear arcs: scan shift, four-state reset, shift edges, BIST with a
+faulty bank, the tree match, and the hand-off checks of the abstract, the
+chain listing and the timing models at three corners.
 
 Changed since eco-8 and run in eco-11 ([record](runs/route-14.rst),
 [record](runs/route-16.rst), [record](runs/route-20.rst)):
@@ -147,41 +152,50 @@ Changed since eco-11 and run in eco-12 ([record](runs/route-22.rst)):
 - The change stage's repair_design runs with the case analysis lifted
   (3e2c3cf), which took the `scan_in` port buffers off the electrical list.
 
-Changed since eco-12, not yet through a change stage: eco-12's second pass
+Changed since eco-12 and run in eco-13 ([record](runs/route-22.rst)): eco-12's second pass
 padded every core subtree by some 21 buffers to meet one that two detoured
 pad links had made 2.26 ns late, so the core clocks arrive at 7.4 ns at the
 slow corner. The change stage now gives every detoured changed net its pin
 box as guide and makes pads over 0.3 ns of slew sg13g2_buf_8 (b5cfeb5,
 d92eae5); in own sessions on eco-12's first-pass databases that subtree read
-5.636 instead of 7.591 ns, and setup -0.206 instead of -1.866 ns. eco-13
-runs it on route-22's database: its first try stopped on overlaps at the
-upsized pads, which d92eae5 fixes, and the second was running when these
-records were written.
+5.636 instead of 7.591 ns, and setup -0.206 instead of -1.866 ns. In eco-13,
+on route-22's database, the second pass's latest core subtree read 5.386 ns
+against the first's 5.030 ns (eco-12: 7.591 against 5.366 ns), the second
+pass added 27 pads (eco-12: 275), and the clocks arrive at 5.16 ns at the
+slow corner (eco-12: 7.40 ns); setup went from -0.469 to +0.123 ns in func.
+
+Changed since eco-13, not yet run: the route stage runs in two sessions
+split after repair_design (46e3738), the path on which route-22 kept every
+clock route, since the stage run straight through lost 589 of them in
+release-1; and the place and route stages write their wire-length and area
+reports, which they had printed to the log only (11b99a5).
 
 Open, in `signoff/pending`:
-- Setup: eco-12 misses by 0.469 ns in func (13 endpoints, a BIST data
-  register of pair 7 to its lower bank's A_BIST_DIN) and by 0.012 ns in
-  capture; shift passes. eco-8 missed by 0.099 ns and eco-11 by 0.933 ns.
-- Three nets over the antenna rules after nine rounds of diodes (eco-12).
-- 8 bank pins over their slew limit and 3 register outputs over the
-  capacitance limit in every mode (eco-12).
-- One register-tree clock pin over 150 ps at the typical corner (401.4 ps,
-  eco-12).
-- The reset clear arcs: on eco-12 the core reset reaches `s_axil_rdata`
-  1.575 ns late and a bank's BIST data pin 3.093 ns late, through the clear
-  arcs of the registers in front of them; the RTL change of 27e963c removed
-  the clear arc of eco-8's path.
-- One surviving mutant of the full draw in eco-11's and eco-12's runs (the window check's
-  comparison with a constant whose bit 0 is inverted, at bank 0). No test can
-  catch it: `tests/formal/window_mutant.sh` proves with a SAT solver that the
-  window check's output is the same for every input with and without it (bank 0's
-  compare is used only when bank 0 is at most 7 ahead of the pending spoke's
-  bank p, that is p = 0 or p of 9 or more, where 0 < p and 1 < p agree), and
-  fails on the same change at bank 9. The command's own proof ended
-  undecided at its time limit, so it still counts the mutant as a survivor.
-- Release 1.0 has not been made: the closure is not at an end, and eco-12's
-  route stage was resumed from a saved database, so a clean rebuild of its
-  commit would not print its figures.
+- Hold: eco-13 misses by 0.086 ns at the fast corner in func (134
+  endpoints, pair 2's write data into its lower bank's A_DIN), where that
+  bank's clock arrives 0.75 ns late behind one tree-stage link of 497 um
+  that carries 519 fF; shift and capture pass. Setup passes in every mode.
+- Four nets over the antenna rules after seven rounds of diodes (eco-13).
+- 8 bank pins over their slew limit and 1 bank output over the capacitance
+  limit in every mode (eco-13).
+- One register-tree clock pin over 150 ps at the typical corner (318.4 ps,
+  eco-13).
+- The reset clear arcs: on eco-13 the core reset reaches `s_axil_rdata`
+  1.214 ns late and a bank's BIST data pin 1.374 ns late at the slow corner,
+  through the clear arcs of the registers in front of them; the register
+  reset passes. The paths start at the synchronizer, padded to the trees'
+  target for removal, and spend 3 ns in the reset tree before the clear arc;
+  no repair step times them. The RTL change of 27e963c removed the clear arc
+  of eco-8's path.
+- Release 1.0 has not been made. The first release run, `make signoff
+  NUM_THREADS=14` from a clean checkout of 657a011 (release-1,
+  [record](runs/release-1.rst)), built synthesis, placement and the tree
+  byte-identical to route-22's, then stopped in the route stage: run in one
+  session, the stage lost 589 of the 1,610 clock routes by its second repair
+  round and stopped in the third on RSZ-0074, where route-22, resumed in a
+  new session after repair_design, had kept them all. The route stage now
+  runs in two sessions split there (46e3738); that path has not yet run from
+  a clean checkout.
 
 ## Hand-off views
 
