@@ -173,3 +173,69 @@ Second review
        register domain through timed paths only (runs/route-14.rst, reset clear arcs)
      - bench run reset_both; ``scripts/reset_clear_timing.tcl`` with clear
        arcs timed on the final layout (``make signoff``)
+
+Status on the release
+---------------------
+
+Each finding's covering test or run, as it stands on release-2, the release
+run (``make signoff NUM_THREADS=14`` from a clean checkout of commit 3dc7349,
+then ``make release``), and on the test command ``make ci`` of the same
+commit. A finding whose covering check fails there stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - id
+     - covering test or run on the release
+     - status
+   * - O1, O2, O5, S1
+     - bench runs directed (cases band_edge, config_switch, range_ends,
+       geometry) in the sign-off command's bench check, and the model's
+       geometry self-test in ``make ci``
+     - pass
+   * - O3
+     - the cell counts of both lane settings, written by every synthesis
+       (``build/flow/cells_lanes4.txt``, ``cells_lanes8.txt``)
+     - pass (both written)
+   * - O4, B2
+     - bench run workload (``latency_cycles`` 11, within the limit)
+     - pass
+   * - L1
+     - the scan-target check of ``make ci`` and the chain check of the
+       hand-off (16 chains, 1.77% apart, group shares 24.82% to 25.19%)
+     - pass
+   * - L2, L3, L6, S2
+     - bench runs reset_core, powerup_refill, bist and reset_both, and the
+       memory BIST with a faulty bank on the final netlist
+     - pass
+   * - L4
+     - ``signoff run --early`` in ``make ci``, and the sign-off command's
+       constraint checks in all three modes on the routed database
+     - pass
+   * - L5
+     - hold in func and capture on the routed database, and the shift-edge
+       separation script
+     - open: hold misses in func at the fast corner (see the README); hold
+       in capture and the shift-edge separation pass
+   * - B1
+     - setup in func on the routed database, which times the
+       read-register to lane-input path
+     - pass
+   * - B3
+     - the floorplan target check of ``make ci``
+     - pass
+   * - S3
+     - ``scripts/scan_shift_sim.sh`` on the final netlist (load, one
+       capture, unload through every chain), and the rule in the
+       specification and the integration notes
+     - pass
+   * - S4
+     - the output budget of ``scan_phase`` on ``clk_shift0`` (setup and
+       hold in shift on the routed database) and bench run shift
+     - pass
+   * - S5
+     - bench run reset_both, and ``scripts/reset_clear_timing.tcl`` on the
+       final layout
+     - open: the reset clear arcs miss at the slow corner (see the README);
+       bench run reset_both passes

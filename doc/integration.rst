@@ -5,9 +5,10 @@ The chip places ``tbd_integrator`` with its long edge facing the memory
 subsystem, connects the four streams on the north edge in the neighbor's pin
 order, and brings AXI4-Lite, clocks, resets and test control to the west
 edge. The notes below give what the chip must guarantee for the block to
-work and to meet its sign-off. Measured figures are from run eco-4, a clean
-checkout of commit 1c7dac7 built to GDS and views by ``make signoff``, and
-from the hand-off checks run on eco-4's views.
+work and to meet its sign-off. Measured figures are from run release-2, the
+release run: a clean checkout of commit 3dc7349 built from synthesis to GDS
+and views by one ``make signoff NUM_THREADS=14``, and from the hand-off
+checks that the same command ran on its views.
 
 Outline and pins
 ----------------
@@ -90,7 +91,7 @@ each case, counted from the chip's supply to the cells. The block's drop
 from its taps and the chip's drop to the taps add, so the chip's share is
 what the block leaves. The block's sign-off measures its drop with
 ideal supplies at the taps, at the case's own power, against 1.6%, which is
-2% at 1.25 times power. The figures below are eco-4's, from the sign-off runs
+2% at 1.25 times power. The figures below are release-2's, from the sign-off runs
 in both cases, scaled linearly to 1.25 times power. The drop maps are in the
 hand-off views.
 
@@ -105,36 +106,37 @@ hand-off views.
      - at 1.25 x power
      - left for the chip at 1.25 x power
    * - func
-     - 86.74 mW
+     - 86.96 mW
      - VDD
-     - 13.1 mV (1.094%)
-     - 1.367%
-     - 7.6 mV (0.633%)
+     - 12.8 mV (1.066%)
+     - 1.332%
+     - 8.0 mV (0.668%)
    * - func
-     - 86.74 mW
+     - 86.96 mW
      - VSS
-     - 11.4 mV (0.951%)
-     - 1.189%
-     - 9.7 mV (0.811%)
+     - 12.1 mV (1.012%)
+     - 1.265%
+     - 8.8 mV (0.735%)
    * - shift
-     - 68.31 mW
+     - 66.43 mW
      - VDD
-     - 11.0 mV (0.918%)
-     - 1.148%
-     - 10.2 mV (0.852%)
+     - 10.8 mV (0.904%)
+     - 1.129%
+     - 10.5 mV (0.871%)
    * - shift
-     - 68.31 mW
+     - 66.43 mW
      - VSS
-     - 10.7 mV (0.891%)
-     - 1.113%
-     - 10.6 mV (0.887%)
+     - 11.1 mV (0.927%)
+     - 1.159%
+     - 10.1 mV (0.841%)
 
 The func case runs the testbench's sustained workload, and the shift case
 runs all four groups shifting at 25 MHz. The largest ``VDD`` drop in both
-cases lies at the east edge at mid-height (2,861.7 um, 1,172.3 um), and the
-largest ``VSS`` drop at the east column's bank of pair 5 (2,895.3 um,
-699.4 um), both far from the taps. In func the rails carry 72 mA each, about
-12 mA a tap (estimate, the power divided evenly over the six taps).
+cases lies at the east edge beside pair 1's upper bank (2,870.9 um,
+1,648.6 um), and the largest ``VSS`` drop at the east column's bank of
+pair 5 (2,890.0 um, 699.7 um), both far from the taps. In func the rails
+carry 72 mA each, about 12 mA a tap (estimate, the power divided evenly over
+the six taps).
 
 Clocks
 ------
@@ -155,7 +157,8 @@ The port budgets of the block's SDCs count from the mean clock arrival at
 the block's port registers, so the chip's tree must bring the neighbor's
 clock edge to where the block's registers see theirs. The timing models give
 the block's insertion delay from each clock pin as clock tree path arcs,
-whose shortest and longest values in eco-4's models are these.
+whose shortest and longest values in release-2's models, over rising and
+falling edges, are these.
 
 .. list-table::
    :header-rows: 1
@@ -166,18 +169,20 @@ whose shortest and longest values in eco-4's models are these.
      - typ
      - fast
    * - ``clk_core``
-     - 0.71 to 4.77 ns
-     - 0.45 to 3.15 ns
-     - 0.31 to 2.23 ns
+     - 0.70 to 5.66 ns
+     - 0.43 to 3.57 ns
+     - 0.29 to 2.45 ns
    * - ``clk_reg``
-     - 4.58 to 5.32 ns
-     - 2.86 to 3.36 ns
-     - 1.90 to 2.26 ns
+     - 4.97 to 5.68 ns
+     - 3.11 to 3.55 ns
+     - 2.09 to 2.40 ns
 
 The shortest ``clk_core`` figure is the phase counter's, just behind the
-root mux. At the slow corner the banks' clock pins are reached at about
-2.6 ns, and the early arrivals of all 6,026 ``clk_core`` sinks average
-4.41 ns (eco-4).
+root mux. At the slow corner the banks' clock pins are reached at 2.57 to
+3.76 ns (mean 2.77 ns), the 6,007 flops of the four core trees at a mean of
+5.20 ns and the register tree's 370 sinks at 5.26 ns, from the clock ports
+without derates (``scripts/clock_trees.tcl`` in ``make signoff``,
+release-2).
 
 Resets
 ------
@@ -303,8 +308,8 @@ Chains
 ^^^^^^
 
 Chain c runs from ``scan_in[c]`` to ``scan_out[c]`` in group c / 4, on
-``clk_shift0`` to ``clk_shift3``. Eco-4's netlist holds 6,374 scan flops in
-16 chains of 395 to 402 flops (1.77% apart), with group shares of 25.18%,
+``clk_shift0`` to ``clk_shift3``. Release-2's netlist holds 6,375 scan flops
+in 16 chains of 395 to 402 flops (1.77% apart), with group shares of 25.19%,
 25.07%, 24.82% and 24.93%. Chain 12 passes from the register tree to the
 core tree through one lockup latch (``scan_lockup12``, open while
 ``clk_shift3`` is low at the register tree) after its 369th flop. The
@@ -354,8 +359,9 @@ signoff`` has run both sign-off cases.
        a drop map of each rail in each case, and the analysis's own report
 
 The late model gives each clock-to-output arc the latest arrival, so a chip
-that reads it alone takes output hold from the late path, up to 2.28 ns too
-late at the slow corner (``video_tready``, eco-4). The early model corrects
+that reads it alone takes output hold from the late path, up to 2.99 ns too
+late at the slow corner (``video_tready``, release-2, the smallest table
+values of the two models). The early model corrects
 that. Both models must be timed with propagated clocks. With ideal clocks
 OpenSTA adds the clock tree path arcs to check arcs that already hold the
 insertion delay. The models cover func only, with ``clk_core`` and
@@ -383,7 +389,7 @@ deliberately altered copy and failed there.
    * - check
      - covers
      - does not cover
-     - eco-4
+     - release-2
    * - ``scripts/check_liberty.sh``
      - at each corner, the worst setup and hold slack at every port, from an
        OpenROAD session on the routed netlist with the corner's SPEF against
@@ -394,9 +400,9 @@ deliberately altered copy and failed there.
        slews other than ideal, loads other than 10 fF, removal at the reset
        ports (not checked in the block's own constraints), the clock tree
        path values
-     - passes, 696 figures a corner. Closest to its allowance: slow
-       0.061 of 0.065 ns, typ 0.039 of 0.042 ns, fast 0.022 of 0.025 ns,
-       all on ``score_tdata`` late arrivals
+     - passes, 696 figures a corner. Largest difference: slow 0.0012 ns
+       of the 0.0616 ns allowed, typ 0.0010 of 0.0388 ns, fast 0.0010 of
+       0.0254 ns, all at ``score_tdata[58]``
    * - ``scripts/check_lef.py``
      - size and class, every pin's direction, use, layer and shapes against
        the database, north and west order and layers, the west pitch and
@@ -426,6 +432,5 @@ covers the taps with the TopMetal1 obstruction and stops its obstructions
 swapped. The chain check failed on a listing with two flops swapped and on a
 netlist with the lockup latch's input cut.
 
-The GDS itself is checked by sign-off. In eco-4's run its LVS step found no
-bank whose layout differs from the kit's own, although the step failed on the
-router's one Metal5 short.
+The GDS itself is checked by sign-off. In release-2 the sign-off DRC and LVS
+of this GDS pass.

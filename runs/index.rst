@@ -569,6 +569,15 @@ Area is standard-cell area without the banks.
      - n/a
      - n/a
      - n/a
+   * - release-2
+     - as place-18
+     - Release 1.0: make signoff and make release from a clean checkout of 3dc7349 at 14 threads; the route stage in two sessions kept every clock route, and the routed and changed databases are route-22's and eco-13's byte for byte
+     - +0.123
+     - 0.0
+     - -0.086 (fast)
+     - 21
+     - 0
+     - 870,772
 
 Records
 -------
@@ -601,3 +610,4 @@ Records
    route-22
    handoff-models
    release-1
+   release-2
