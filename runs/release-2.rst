@@ -118,10 +118,32 @@ y = 1,329 um, west to x = 991 um and north to 1,456 um, then west on Metal5 over
 to the buffer: 2,832 um (``report_wire_length -detailed_route`` on eco-13's
 ``final.odb``, which release-2 repeats), and 519 fF on the extraction. The change
 stage's first pass found its global route 3,290 um long against a 500 um pin box
-(FLW-0169) and gave it the pin box as guide (FLW-0201); the detailed router left the
-guide. The next attempt at hold is on that link: routing the clock links of the change
-stage ahead of the changed signals, as the route stage does with the clock nets, or a
-buffer placed at mid-channel. Neither has been run.
+(FLW-0169) and gave it the pin box as guide (FLW-0201), and its detailed route then took
+538.5 um: in release-2's ``8_eco_pass1.odb`` the link is 538.5 um long, with the same two
+cells at the same places. Between that database and the stage's last one, ``8_eco.odb``,
+it was routed again to 2,832 um, although neither of its cells changed and it is not
+among the second pass's 15 detoured nets; which of the second pass's routes (the change
+or one of its three antenna rounds) moved it was not looked at.
+
+The endpoint timed on each pass's own extraction, at the fast corner in func (an own
+OpenROAD session on release-2's databases and the stage's SPEF files, read after the
+run; ``report_checks -path_delay min`` to A_DIN[62]; the after row gives the stage's
+own -0.123 ns of FLW-0163, and the session's whole-design figures, which differ from the
+stage's, are not used):
+
+.. code-block:: text
+
+   database, SPEF                pad output load  link buffer delay  A_CLK     hold slack
+   ============================  ===============  =================  ========  ==========
+   8_eco_pass1.odb, pass1_fast   0.125 pF         0.128 ns           1.381 ns  +0.444 ns
+   8_eco.odb, after_fast         0.520 pF         0.747 ns           2.019 ns  -0.123 ns
+   ============================  ===============  =================  ========  ==========
+
+So the hold miss comes from a later route of the change stage moving one kept clock net,
+not from the first pass's guide. The next attempt at hold is to hold the clock nets
+fixed while the change stage routes (as the route stage makes them special around its
+repairs), or to route again any clock net that comes out longer than before. Neither has
+been run.
 
 The other open items and their figures are as in eco-13 (runs/route-22.rst): four
 antenna nets, eight bank pins over the slew limit and one over the capacitance limit,

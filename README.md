@@ -117,11 +117,14 @@ Open, in `signoff/pending`, each with its best figure and what limits it:
   its A_CLK 0.75 ns late at the fast corner behind the link from its clock
   pad at the channel mouth to its subtree: 497 um between the pins, routed
   2,832 um (east into the spine, north, west over pair 0's lower bank to
-  the west edge and back along the channel), 519 fF on the extraction. The
-  change stage gave the net its pin box as a global-route guide, and the
-  detailed router left it. eco-12 passed hold (+0.068 ns) with setup
-  missing by 0.469 ns; eco-13 and release-2 trade that for this miss. No
-  attempt has yet been made on this cause.
+  the west edge and back along the channel), 519 fF on the extraction.
+  After the change stage's first pass the link was 538.5 um and this
+  endpoint read +0.444 ns on that pass's extraction; a later route of the
+  stage moved the link, whose cells had not changed, and the stage's last
+  extraction reads -0.123 ns ([record](runs/release-2.rst)). eco-12 passed
+  hold (+0.068 ns) with setup missing by 0.469 ns; eco-13 and release-2
+  trade that for this miss. No attempt has yet been made on this cause:
+  holding the clock nets fixed in the change stage's routes.
 - Antenna: four nets after seven rounds of diodes (release-2: 212.0 on
   Metal3, 450.2 and 248.9 on Metal2 at channel-entry buffers, one more);
   eco-12 had 3, eco-11 1, eco-8 5, each after its own diode rounds. The
