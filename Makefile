@@ -54,7 +54,7 @@ stamp_pdn = flow/setup.tcl flow/pdn.tcl $(FLOW_BUILD)/3_scan.odb
 stamp_place = flow/setup.tcl flow/channels.tcl flow/place.tcl flow/stitch.tcl $(FLOW_BUILD)/4_pdn.odb $(SDC_SOURCES)
 stamp_cts = flow/setup.tcl flow/channels.tcl flow/trees.tcl flow/reset_tree.tcl flow/cts.tcl $(cts_input) $(SDC_SOURCES)
 stamp_route = flow/setup.tcl flow/channels.tcl flow/mouths.tcl flow/tree_nets.tcl flow/clock_routes.tcl flow/route.tcl $(FLOW_BUILD)/6_cts.odb $(SDC_SOURCES)
-stamp_eco = flow/setup.tcl flow/channels.tcl flow/trees.tcl flow/straps.tcl flow/finish.tcl flow/tree_nets.tcl flow/eco.tcl $(FLOW_BUILD)/7_route.odb $(SDC_SOURCES)
+stamp_eco = flow/setup.tcl flow/channels.tcl flow/trees.tcl flow/straps.tcl flow/finish.tcl flow/tree_nets.tcl flow/clock_routes.tcl flow/eco.tcl $(FLOW_BUILD)/7_route.odb $(SDC_SOURCES)
 stamp_gds = flow/gds.py $(FLOW_BUILD)/final.def
 stamp_views = flow/setup.tcl flow/views.tcl flow/abstract.py flow/chain_listing.py $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds $(wildcard constraints/*) /opt/signoff/sdc.tcl
 
@@ -117,9 +117,14 @@ $(FLOW_BUILD)/7_route.odb $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def &: $(S
 	fi
 
 # The change on the routed database rewrites final.odb and final.def, which the route
-# stage wrote first. It is in the chain unless ECO=0.
+# stage wrote first. It is in the chain unless ECO=0. Its two passes run in two sessions
+# (see flow/eco.tcl); ECO_RESUME=pass2 on the command line runs the second alone, and
+# ECO_RESUME=route starts the first at its detailed route.
 $(FLOW_BUILD)/8_eco.odb: $(STAMPS)/eco.sha256
-	$(OPENROAD) -log $(LOGS)/8_eco.log flow/eco.tcl
+	if [ "$$ECO_RESUME" != pass2 ]; then \
+	  ECO_STOP=pass1 $(OPENROAD) -log $(LOGS)/8_eco.log flow/eco.tcl || exit 1; \
+	fi; \
+	ECO_RESUME=pass2 $(OPENROAD) -log $(LOGS)/8_eco_pass2.log flow/eco.tcl
 
 $(FLOW_BUILD)/final.gds: $(STAMPS)/gds.sha256
 	@mkdir -p $(LOGS)

@@ -4,10 +4,21 @@ source [file dirname [info script]]/trees.tcl
 source [file dirname [info script]]/straps.tcl
 source [file dirname [info script]]/finish.tcl
 source [file dirname [info script]]/tree_nets.tcl
+source [file dirname [info script]]/clock_routes.tcl
 
-# ECO_RESUME=route starts again at the detailed route, from the database that the stage
-# saves ahead of it.
+# The stage runs in two sessions, as make calls it: ECO_STOP=pass1 ends the first after
+# the first pass and its antenna rounds, with 8_eco_pass1.odb written, and ECO_RESUME=pass2
+# starts the second pass from that database. In one session, the second pass's incremental
+# global route took the detailed routes of about 1,085 nets that it had not changed
+# (release-2: 555 nets changed and 1,640 routed again), the link to pair 2's bank clock
+# subtree among them, which the detailed route then took from 538.5 um to 2,832 um (hold
+# -0.123 ns at the fast corner at A_DIN[62], +0.444 ns before). The same pass replayed in
+# a fresh session on release-2's first-pass database left 557 nets without wires, the
+# 555 that it changed and 2 more, and kept the link's route (runs/eco-14.rst).
+# ECO_RESUME=route starts the first pass again at its detailed route, from the database
+# that the stage saves ahead of it.
 set resume [expr {[info exists ::env(ECO_RESUME)] ? $::env(ECO_RESUME) : ""}]
+set stop [expr {[info exists ::env(ECO_STOP)] ? $::env(ECO_STOP) : ""}]
 set reports $build/reports
 set eco_dir $build/eco
 file mkdir $reports $eco_dir
@@ -135,6 +146,38 @@ proc destroy_wires {nets} {
     }
   }
   return $destroyed
+}
+
+# routed length of each clock net, in um, from its detailed-route wire
+proc clock_wire_lengths {block} {
+  set clock [clock_net_ids]
+  set decoder [odb::dbWireDecoder]
+  set lengths {}
+  foreach net [$block getNets] {
+    if {![dict exists $clock [$net getId]] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    $decoder begin [$net getWire]
+    set length 0
+    set last {}
+    while {1} {
+      set opcode [$decoder next]
+      if {$opcode == 12} {
+        break
+      }
+      if {$opcode <= 3} {
+        set last {}
+      } elseif {$opcode == 4 || $opcode == 5} {
+        set point [lrange [$decoder getPoint] 0 1]
+        if {$last ne ""} {
+          incr length [expr {abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
+        }
+        set last $point
+      }
+    }
+    dict set lengths [$net getName] [expr {$length / double([$block getDbUnitsPerMicron])}]
+  }
+  return $lengths
 }
 
 # pads behind a detour
@@ -456,6 +499,15 @@ proc route_detailed {drc_report label} {
   }
   utl::info FLW 154 "$label: $open nets to route"
   incr ::routed $open
+  # clock nets among them, which should be only those that the change touched
+  set clock [clock_net_ids]
+  set open_clocks {}
+  foreach net [$block getNets] {
+    if {[dict exists $clock [$net getId]] && [$net getWire] eq "NULL" && [$net getTermCount] > 1} {
+      lappend open_clocks [$net getName]
+    }
+  }
+  utl::info FLW 202 "$label: [llength $open_clocks] clock nets among them: [lrange $open_clocks 0 19]"
 
   # routes that step across a bank strap end in a short (close_bank_bands in straps.tcl)
   set crossings {}
@@ -595,10 +647,20 @@ proc slow_setup {file} {
 
 if {$resume eq "route"} {
   load_block $build/8_eco_placed.odb
+} elseif {$resume eq "pass2"} {
+  load_block $build/8_eco_pass1.odb
 } else {
   load_block $build/7_route.odb
 }
 set block [ord::get_db_block]
+if {$resume eq ""} {
+  # clock routes as the route stage left them, against which the end of the stage is read
+  set stream [open $reports/eco_clock_lengths_route.txt w]
+  dict for {name length} [clock_wire_lengths $block] {
+    puts $stream [format "%s %.1f" $name $length]
+  }
+  close $stream
+}
 channel_layout $block
 free_long_tree_nets 0
 set ::clock_tree_built 1
@@ -758,7 +820,7 @@ proc change_pass {pass} {
   finish_change
 }
 
-if {$resume ne "route"} {
+if {$resume eq ""} {
   read_extracted before $build/7_route.odb
   write_timing_summary $reports/eco_before.txt
   report_check_types -max_slew -max_capacitance -violators > $reports/eco_before_electrical.txt
@@ -893,14 +955,31 @@ proc antenna_rounds {pass rounds} {
   return $antenna_counts
 }
 
-set routed 0
-route_detailed $reports/eco_drc.rpt change
-set antenna_counts [antenna_rounds 1 5]
+if {$resume ne "pass2"} {
+  set routed 0
+  route_detailed $reports/eco_drc.rpt change
+  set antenna_counts [antenna_rounds 1 5]
+  write_db $build/8_eco_pass1.odb
+  set stream [open $reports/eco_pass1_counts.txt w]
+  puts $stream "routed $routed"
+  puts $stream "antenna $antenna_counts"
+  close $stream
+  if {$stop eq "pass1"} {
+    utl::info FLW 203 "first pass written to 8_eco_pass1.odb, the second runs in a session of its own"
+    exit
+  }
+} else {
+  set stream [open $reports/eco_pass1_counts.txt]
+  set text [read $stream]
+  close $stream
+  if {![regexp {routed (\d+)\nantenna ([^\n]*)} $text -> routed antenna_counts]} {
+    utl::error FLW 204 "no first-pass counts in $reports/eco_pass1_counts.txt"
+  }
+}
 
 # second pass on the extraction of the first pass and its diodes
 # Timing is repaired last, on the wires and diodes that the first pass left; the rounds
 # after it protect the nets that it routed again.
-write_db $build/8_eco_pass1.odb
 read_extracted pass1 $build/8_eco_pass1.odb
 write_timing_summary $reports/eco_pass1.txt
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_pass1_electrical.txt
@@ -920,6 +999,38 @@ if {$antenna_violations > 0} {
   utl::warn FLW 123 "$antenna_violations nets break the antenna rules, see $reports/eco_antennas.txt"
 }
 utl::info FLW 161 "$routed nets routed again in the change, all rounds"
+
+# clock nets that the stage routed longer
+# A clock net routed again with unchanged pins should come out about as long as the
+# route stage left it; each one over 1.5 times and 100 um longer is listed.
+set route_lengths {}
+if {[file exists $reports/eco_clock_lengths_route.txt]} {
+  set stream [open $reports/eco_clock_lengths_route.txt]
+  while {[gets $stream line] >= 0} {
+    dict set route_lengths [lindex $line 0] [lindex $line 1]
+  }
+  close $stream
+}
+set longer {}
+dict for {name length} [clock_wire_lengths $block] {
+  if {[dict exists $route_lengths $name]} {
+    set old [dict get $route_lengths $name]
+    if {$length > 1.5 * $old && $length - $old > 100.0} {
+      lappend longer [list $name $old $length]
+    }
+  }
+}
+set stream [open $reports/eco_clock_lengths.txt w]
+puts $stream "clock nets routed over 1.5 times and 100 um longer than after the route stage (um): [llength $longer]"
+foreach entry [lsort -real -decreasing -index 2 $longer] {
+  puts $stream [format "%s %.1f %.1f" {*}$entry]
+}
+close $stream
+if {[llength $longer] > 0} {
+  utl::warn FLW 205 "[llength $longer] clock nets routed over 1.5 times and 100 um longer than after the route stage, see $reports/eco_clock_lengths.txt"
+} else {
+  utl::info FLW 206 "no clock net routed over 1.5 times and 100 um longer than after the route stage ([dict size $route_lengths] read)"
+}
 
 finish_block $block
 write_db $build/8_eco.odb
