@@ -575,12 +575,98 @@ proc route_detailed {drc_report label} {
   return $violations
 }
 
+# gate areas of the cell library, per master and pin, from its LEF
+proc gate_areas {} {
+  global kit gate_area_table
+  if {[info exists gate_area_table]} {
+    return $gate_area_table
+  }
+  set gate_area_table {}
+  set stream [open $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef]
+  set macro ""
+  set pin ""
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^\s*MACRO\s+(\S+)} $line -> macro]} {
+      set pin ""
+    } elseif {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+    } elseif {[regexp {^\s*ANTENNAGATEAREA\s+([0-9.]+)} $line -> area] && $pin ne ""} {
+      dict set gate_area_table $macro/$pin $area
+    }
+  }
+  close $stream
+  if {[dict size $gate_area_table] == 0} {
+    utl::error FLW 208 "no gate areas read from the cell library's LEF"
+  }
+  return $gate_area_table
+}
+
+# the smallest cell of a master's family (the name up to its drive number) whose gate area
+# on the pin is 1.2 times the factor over the present one, or the largest if none is
+# that large; empty when no cell of the family is larger
+# Flops, latches, clock gates and delay cells keep their masters: some of their sizes are
+# kept from use (stage_settings in setup.tcl).
+proc larger_gate {master pin factor} {
+  set areas [gate_areas]
+  if {![regexp {^(.*_)(\d+)$} $master -> family size] || ![dict exists $areas $master/$pin]} {
+    return ""
+  }
+  foreach pattern {*df* *dl* *lgcp* *sighold* *antenna*} {
+    if {[string match $pattern $master]} {
+      return ""
+    }
+  }
+  set present [dict get $areas $master/$pin]
+  set wanted [expr {$present * $factor * 1.2}]
+  set members {}
+  set prefix [string length $family]
+  dict for {key area} $areas {
+    lassign [split $key /] name other_pin
+    if {$other_pin eq $pin && [string equal -length $prefix $name $family] &&
+        [string is digit -strict [string range $name $prefix end]] && $area > $present} {
+      lappend members [list $area $name]
+    }
+  }
+  if {[llength $members] == 0} {
+    return ""
+  }
+  set members [lsort -real -index 0 $members]
+  foreach member $members {
+    if {[lindex $member 0] >= $wanted} {
+      return [lindex $member 1]
+    }
+  }
+  return [lindex $members end 1]
+}
+
+# whether a net carries an antenna diode within 20 um of a cell
+proc net_has_diode_near {net inst} {
+  lassign [$inst getLocation] x0 y0
+  foreach iterm [$net getITerms] {
+    set other [$iterm getInst]
+    if {[[$other getMaster] getName] eq "sg13g2_antennanp"} {
+      lassign [$other getLocation] x1 y1
+      if {abs($x1 - $x0) + abs($y1 - $y0) <= 20000} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 # antenna diodes
 # check_antennas on the routed wires lists every gate pin over a ratio; an
 # sg13g2_antennanp at that pin's cell, on its net, protects it once the net is routed
 # again. No diode is added when the count of nets over a ratio has not fallen below the
 # given limit. Returns that count and the number of diodes.
-proc add_antenna_diodes {block report label {limit -1}} {
+#
+# A diode that the router joins to the net above the layer at fault does not protect the
+# gate on that layer: on release-2, net13174 carried four diodes joined on Metal3 and read
+# 248.9 against 200 on Metal2 at channel_entry_6_3678869/A, an sg13g2_buf_2, through all
+# eight rounds. With resize given, a gate pin over a ratio whose net already carries a
+# diode within 20 um of its cell gets the smallest cell of its family whose gate area is
+# 1.2 times the area that the worst ratio asks for (the ratio falls with the gate area),
+# in place of another diode; the cell's nets are routed again with the round.
+proc add_antenna_diodes {block report label {limit -1} {resize 0}} {
   set violations [check_antennas -report_file $report]
   if {$limit >= 0 && $violations >= $limit} {
     utl::info FLW 165 "$violations nets over an antenna ratio, no fewer than $limit: no diodes added"
@@ -590,6 +676,8 @@ proc add_antenna_diodes {block report label {limit -1}} {
   set net ""
   set pin ""
   set pins {}
+  set factors {}
+  set ratio 0.0
   while {[gets $stream line] >= 0} {
     if {[regexp {^Net:\s+(\S+)} $line -> net]} {
       continue
@@ -597,20 +685,43 @@ proc add_antenna_diodes {block report label {limit -1}} {
     if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
       continue
     }
+    if {[regexp {^\s+(?:Cumulative|Partial) area ratio:\s+([0-9.]+)} $line -> ratio]} {
+      continue
+    }
     if {[string match "*(VIOLATED)*" $line] && $pin ne ""} {
       dict set pins $pin $net
+      if {[regexp {Required ratio:\s+([0-9.]+)} $line -> required] && $required > 0} {
+        set factor [expr {$ratio / $required}]
+        if {![dict exists $factors $pin] || [dict get $factors $pin] < $factor} {
+          dict set factors $pin $factor
+        }
+      }
     }
   }
   close $stream
   set master [[ord::get_db] findMaster sg13g2_antennanp]
   set added 0
   set serial 0
+  set ::resized_gates {}
   dict for {pin net_name} $pins {
     set slash [string last / $pin]
     set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
     set net [$block findNet $net_name]
     if {$inst eq "NULL" || $net eq "NULL"} {
       continue
+    }
+    if {$resize && [dict exists $factors $pin] && [net_has_diode_near $net $inst]} {
+      set larger [larger_gate [[$inst getMaster] getName] [string range $pin [expr {$slash + 1}] end] [dict get $factors $pin]]
+      if {$larger ne ""} {
+        utl::info FLW 207 [format "%s over its ratio by %.2f with a diode on its net: %s made %s" $pin [dict get $factors $pin] [[$inst getMaster] getName] $larger]
+        replace_cell [get_cells [$inst getName]] $larger
+        if {[$inst getPlacementStatus] eq "FIRM"} {
+          $inst setPlacementStatus PLACED
+        }
+        lappend ::resized_gates $inst
+        incr added
+        continue
+      }
     }
     # Clock nets get diodes too. A clock net given a diode used to take a detour through the
     # incremental global router (a clk_reg leaf went from 0.320 to 0.804 pF in a trial);
@@ -630,7 +741,7 @@ proc add_antenna_diodes {block report label {limit -1}} {
     lappend ::diode_gates $diode $inst
     incr added
   }
-  utl::info FLW 127 "$added antenna diodes at [dict size $pins] gate pins over a ratio, $violations nets"
+  utl::info FLW 127 "[expr {$added - [llength $::resized_gates]}] antenna diodes and [llength $::resized_gates] larger cells at [dict size $pins] gate pins over a ratio, $violations nets"
   return [list $violations $added]
 }
 
@@ -860,6 +971,29 @@ proc patch_guides {pairs} {
   }
 }
 
+# a patch of guide on Metal1 to Metal3 over each resized cell, for each of its nets, so
+# that a cell that legalization moved is reached on its nets' kept guides
+proc patch_cell_guides {insts} {
+  global block
+  set tech [[ord::get_db] getTech]
+  set gcell [expr {round(7.2 * [$block getDbUnitsPerMicron])}]
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set rect [odb::Rect]
+    $rect init [expr {[$box xMin] / $gcell * $gcell - $gcell}] [expr {[$box yMin] / $gcell * $gcell - $gcell}] \
+      [expr {([$box xMax] + $gcell - 1) / $gcell * $gcell + $gcell}] [expr {([$box yMax] + $gcell - 1) / $gcell * $gcell + $gcell}]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      foreach {layer via_layer} {Metal1 Metal2 Metal2 Metal3 Metal3 Metal4} {
+        odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via_layer] $rect 0
+      }
+    }
+  }
+}
+
 # shorts with the supply straps
 # A net whose guides step across a bank strap on Metal5 can be routed into a short with
 # it: on eco-8's route, a trial of this stage left net10696 in two Metal5 shorts with VSS
@@ -916,6 +1050,9 @@ proc repair_supply_shorts {drc_report label} {
 }
 
 # rounds of antenna diodes after a pass
+# The first pass's rounds add diodes only (on release-2 they cleared 315 of 320 nets, and
+# two nets took a third diode); the second pass's rounds give a larger cell to a gate
+# whose net already carries a diode (add_antenna_diodes).
 proc antenna_rounds {pass rounds} {
   global block reports
   set antenna_counts {}
@@ -924,7 +1061,7 @@ proc antenna_rounds {pass rounds} {
     remove_fillers
     set before [snapshot $block]
     set ::diode_gates {}
-    lassign [add_antenna_diodes $block $reports/eco_antennas_${pass}_$round.txt eco_${pass}_$round $limit] violations added
+    lassign [add_antenna_diodes $block $reports/eco_antennas_${pass}_$round.txt eco_${pass}_$round $limit [expr {$pass == 2}]] violations added
     lappend antenna_counts $violations
     set limit $violations
     if {$added == 0} {
@@ -948,6 +1085,7 @@ proc antenna_rounds {pass rounds} {
     set changed [changed_nets $block $before]
     destroy_wires [dict values $changed]
     patch_guides $::diode_gates
+    patch_cell_guides $::resized_gates
     utl::info FLW 153 "[dict size $changed] nets changed, to be routed again on their own guides"
     finish_change
     route_detailed $reports/eco_drc_antenna_${pass}_$round.rpt antenna_${pass}_$round
