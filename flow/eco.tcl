@@ -836,6 +836,116 @@ proc match_register_tree_routed {label} {
   return $added
 }
 
+# pins that repair leaves over their slew or capacitance limit
+# repair_design left eight bank pins over the slew limit and one bank output over the
+# capacitance limit on each extraction of release-2, from the first pass to sign-off:
+# A_BIST_DIN[38] to [41] of both banks of pair 2, 0.628 against 0.595 ns, on one net
+# driven by fanout5674, an sg13g2_buf_1 with 0.471 ns at its output behind another
+# sg13g2_buf_1 at 0.619 ns, and A_DOUT[4] of pair 2's lower bank, 67.9 against 64 fF,
+# with its only load 250 um away. Each driver of a pin over its slew limit, and each
+# cell driver of a pin over its capacitance limit, that is a buffer or an inverter is
+# made two sizes larger (at most sg13g2_*_16), and so is the driver of its input where
+# that input is over 0.5 ns; a bank output over its capacitance limit gets an
+# sg13g2_buf_4 next to its pin. Returns the number of changes.
+proc next_size {master steps} {
+  if {![regexp {^(sg13g2_(?:buf|inv)_)(\d+)$} $master -> family size]} {
+    return ""
+  }
+  set sizes {1 2 4 8 16}
+  set index [lsearch $sizes $size]
+  if {$index < 0 || $index == [llength $sizes] - 1} {
+    return ""
+  }
+  return $family[lindex $sizes [expr {min($index + $steps, [llength $sizes] - 1)}]]
+}
+
+proc repair_pin_limits {label} {
+  global eco_dir
+  set file $eco_dir/pin_limits_$label.txt
+  report_check_types -max_slew -max_capacitance -violators > $file
+  set stream [open $file]
+  set section ""
+  set slew_pins {}
+  set cap_pins {}
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^max (slew|capacitance)} $line -> section]} {
+      continue
+    }
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      if {$section eq "slew"} {
+        lappend slew_pins $pin
+      } elseif {$section eq "capacitance"} {
+        lappend cap_pins $pin
+      } else {
+        utl::error FLW 209 "violator outside a section in $file: $line"
+      }
+    }
+  }
+  close $stream
+  set drivers {}
+  set bank_outputs {}
+  set clock [clock_net_ids]
+  foreach {kind pins} [list slew $slew_pins capacitance $cap_pins] {
+    foreach name $pins {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        # a port
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} {
+        continue
+      }
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {[llength $driver] != 1 || [dict exists $clock [[sta::sta_to_db_net $net] getId]]} {
+        # clock nets stay as the trees left them
+        continue
+      }
+      set cell [get_cells -of_objects $driver]
+      if {[next_size [get_property $cell ref_name] 2] ne ""} {
+        dict set drivers [get_full_name $cell] $cell
+        # the driver of its input too, where that input is slow
+        set input [get_pins -of_objects $cell -filter "direction == input"]
+        if {[llength $input] == 1 && [get_property $input slew_max] > 0.5} {
+          set upstream [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+          if {[llength $upstream] == 1} {
+            set up_cell [get_cells -of_objects $upstream]
+            if {[next_size [get_property $up_cell ref_name] 2] ne ""} {
+              dict set drivers [get_full_name $up_cell] $up_cell
+            }
+          }
+        }
+      } elseif {$kind eq "capacitance" && [string match RM_IHPSG13_* [get_property $cell ref_name]]} {
+        dict set bank_outputs [get_full_name $driver] $driver
+      }
+    }
+  }
+  dict for {name cell} $drivers {
+    set larger [next_size [get_property $cell ref_name] 2]
+    utl::info FLW 210 "$label: $name [get_property $cell ref_name] made $larger (pin limits)"
+    replace_cell $cell $larger
+    set inst [sta::sta_to_db_inst $cell]
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  set serial 0
+  dict for {name driver} $bank_outputs {
+    set iterm [sta::sta_to_db_pin $driver]
+    lassign [$iterm getAvgXY] found x y
+    # into the channel that the pin faces
+    set bank [[$iterm getInst] getBBox]
+    set step [expr {$y > ([$bank yMin] + [$bank yMax]) / 2 ? 3.0 : -3.0}]
+    utl::info FLW 211 "$label: $name over its capacitance limit, sg13g2_buf_4 put next to it (pin limits)"
+    insert_buffer -net [get_nets -of_objects $driver] -buffer_cell sg13g2_buf_4 \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0 + $step}]] \
+      -buffer_name pin_limit_${label}_$serial -net_name pin_limit_${label}_$serial
+    incr serial
+  }
+  utl::info FLW 212 "$label: [llength $slew_pins] slew and [llength $cap_pins] capacitance violators, [dict size $drivers] drivers made larger, $serial bank outputs buffered"
+  return [expr {[dict size $drivers] + $serial}]
+}
+
 # one pass of the change
 # Repair and tree padding run on the extraction of the routed database. The nets that a
 # pass makes or changes have no extraction and are timed without wire until the next one.
@@ -893,6 +1003,11 @@ proc change_pass {pass} {
   set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
   repair_design -max_wire_length $max_wire_length
   repair_timing -setup -skip_pin_swap -skip_buffer_removal -repair_tns 100 -verbose
+  # The second pass's repair works on the routes that stay, so the pins that repair left
+  # over their limits are mended there (repair_pin_limits).
+  if {$pass == 2} {
+    repair_pin_limits eco_$pass
+  }
   unset_dont_use {sg13g2_dlygate4sd3_1 sg13g2_buf_1}
   # The second pass of a trial on eco-8's route repaired hold to +0.050 ns on its reading
   # and read -0.060 ns fast on the extraction after its route, so it takes a margin of
