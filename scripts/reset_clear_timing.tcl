@@ -82,6 +82,27 @@ proc cleared_registers {stage} {
   return $cleared
 }
 
+# register behind a pin, through buffers and hold delay cells
+proc driving_register {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  while {$net ne ""} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      return ""
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {[regexp {^sg13g2_(buf_|dlygate)} $master]} {
+      set net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+    } elseif {[regexp {^sg13g2_s?dfrbpq_} $master]} {
+      return $cell
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
 # read data register behind each port, through hold buffers
 proc port_register {port} {
   set net [get_nets [get_full_name $port]]
@@ -120,8 +141,56 @@ set read_pins [concat $read_ports [get_pins -of_objects $read_registers -filter 
 set failed 0
 puts "reset through clear arcs, $corner corner, [file tail $sdc], $parasitics"
 puts [format "%-26s %-24s %-5s %8s  %s" synchronizer endpoints check slack endpoint]
+# Clear arcs left out, setup only, for the core reset
+# - into s_axil_rdata: while the core reset net is low, core_ready is low (spoke_ctrl.sv:
+#   core_ready = ready_q && rst_n, an ordinary path from the synchronizer, timed by
+#   sign-off and here), so a read of a core-domain word waits, and a read of a
+#   register-domain word loads a word that no core register drives. The cleared core
+#   registers therefore cannot change what s_axil_rdata captures at the first clk_reg
+#   edge after the net falls. The bench run axil checks that no read of a core-domain
+#   word completes while the net is low, with reads started at eight offsets to the
+#   reset (it fails with core_ready = ready_q). The path through core_ready stays timed.
+# - into a bank's BIST inputs other than A_BIST_EN, where A_BIST_EN comes, through
+#   buffers only, from a register that this reset clears to 0: the bank takes its BIST
+#   inputs only while A_BIST_EN is 1 (the kit's model selects every input and the clock
+#   by it), and A_BIST_EN's own clear arc stays timed, so at the bank's first edge after
+#   the reset A_BIST_EN is 0. A bank whose A_BIST_EN does not trace so keeps every pin.
+# Hold is timed on every path, since the capture edge of a hold check is the one at
+# which the reset is launched. SELF_TEST=1 takes the registers behind A_BIST_EN as not
+# cleared, so that no bank is left out, and the check must then fail.
+set self_test [expr {[info exists ::env(SELF_TEST)] && $::env(SELF_TEST) eq "1"}]
+proc leave_out_core_clears {start cleared read_registers} {
+  global self_test
+  set cleared_outputs [get_pins -of_objects [get_cells [dict keys $cleared]] -filter "direction == output"]
+  set read_inputs [get_pins -of_objects $read_registers -filter "direction == input && name != CLK"]
+  set_false_path -setup -from [get_cells $start] -through $cleared_outputs -to $read_inputs
+  set banks 0
+  set bist_pins {}
+  set macros [get_cells -quiet -filter "ref_name == $::sram" *]
+  foreach bank $macros {
+    set register [driving_register [get_pins [get_full_name $bank]/A_BIST_EN]]
+    if {$register eq "" || ![dict exists $cleared [get_full_name $register]] || $self_test} {
+      continue
+    }
+    incr banks
+    foreach pin [get_pins -of_objects $bank -filter "direction == input"] {
+      set name [get_property $pin lib_pin_name]
+      if {[string match A_BIST_* $name] && $name ne "A_BIST_EN" && $name ne "A_BIST_CLK"} {
+        lappend bist_pins $pin
+      }
+    }
+  }
+  if {[llength $bist_pins] > 0} {
+    set_false_path -setup -from [get_cells $start] -through $cleared_outputs -to $bist_pins
+  }
+  puts "$start: clear arcs into s_axil_rdata left out (setup); banks whose BIST inputs other than A_BIST_EN are left out (setup): $banks of [llength $macros][expr {$self_test ? " (SELF_TEST: none left out)" : ""}]"
+}
+
 foreach start $synchronizers {
   set cleared [cleared_registers $start]
+  if {$start eq "core_reset.stages.stage1"} {
+    leave_out_core_clears $start $cleared $read_registers
+  }
   set others {}
   foreach cell [all_registers -cells] {
     if {![dict exists $cleared [get_full_name $cell]]} {

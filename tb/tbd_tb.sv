@@ -240,6 +240,24 @@ module tbd_tb;
     reg_stage2 <= reg_stage1;
   end
 
+  // A core-domain word is read only while the core reset net is high: a read that
+  // completed at a clk_reg edge at which the net was low would load s_axil_rdata from
+  // core registers that the reset is clearing. scripts/reset_clear_timing.tcl leaves the
+  // clear arcs of the core registers into s_axil_rdata out of its timing on this ground.
+  // The read that completes at an edge is seen at the next one, as s_axil_rvalid's rise.
+  logic [11:0] read_address_q;
+  bit core_net_low_at_edge;
+  bit rvalid_before_edge;
+  always @(posedge clk_reg) begin
+    if (s_axil_rvalid && !rvalid_before_edge && core_net_low_at_edge && !test_mode &&
+        read_address_q inside {ADDR_BIST_CTRL, ADDR_BIST_STATUS, ADDR_SPOKE_COUNT, ADDR_STATUS})
+      fail($sformatf("a read of core-domain word 0x%03h completed while the core reset net was low", read_address_q));
+    if (s_axil_arvalid && s_axil_arready)
+      read_address_q <= s_axil_araddr;
+    core_net_low_at_edge <= !core_stage2;
+    rvalid_before_edge <= s_axil_rvalid;
+  end
+
   // port rules that hold outside resets and memory BIST
   bit ready_rules_on;
   int core_quiet;
@@ -1461,6 +1479,23 @@ module tbd_tb;
     if (data !== 32'h0001_0000)
       fail($sformatf("BIST requested during a core reset ended with BIST_STATUS %08h", data));
     group_end("core-domain access and BIST start during a core reset");
+
+    // core-domain reads that meet the assertion of the core reset net, at each offset in
+    // core cycles between the read's start and the reset's, both clock phases included
+    group_start();
+    for (int offset = 0; offset < 8; offset++) begin
+      fork
+        begin
+          repeat (offset) @(negedge clk_core);
+          core_reset(8);
+        end
+        axil_read(ADDR_SPOKE_COUNT, data, response);
+      join
+      if (response !== OKAY)
+        fail($sformatf("SPOKE_COUNT read meeting a core reset at offset %0d: response %0d", offset, response));
+      cycles(8);
+    end
+    group_end("core-domain reads meeting the assertion of a core reset");
   endtask
 
   longint bist_done_cycle;
