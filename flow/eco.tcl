@@ -946,6 +946,54 @@ proc repair_pin_limits {label} {
   return [expr {[dict size $drivers] + $serial}]
 }
 
+# register clock pins behind a long leaf wire
+# On eco-16 one register clock pin stayed over sign-off's clock-pin slew limit, 203 ps
+# against 150 ps at the typical corner (0.272 ns at slow on the stage's extraction):
+# registers.s_axil_rdata[0] in the west strip, the only register on
+# clock_mouth_reg_210891, whose sg13g2_buf_8 pad stands 758 um east at pair 2's channel
+# mouth (0.19 pF of wire). The next pins read 0.198 and 0.181 ns at slow. Each register
+# clock pin over the given slew at the slow corner that is over 200 um from its net's
+# driver gets an sg13g2_buf_8 beside it, driving it and the other clock pins of the net
+# within 50 um; the long wire then ends at that buffer's input, which is no register
+# clock pin. The subtrees are balanced after it.
+proc split_slow_clock_leaves {limit label} {
+  set dbu 1000.0
+  set serial 0
+  set clock_pins {}
+  foreach pin [all_registers -clock_pins] {
+    dict set clock_pins [get_full_name $pin] 1
+  }
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $limit} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x0 y0
+    if {abs($x - $x0) + abs($y - $y0) <= 200 * $dbu} {
+      continue
+    }
+    set loads {}
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      lassign [[sta::sta_to_db_pin $load] getAvgXY] found x1 y1
+      if {abs($x1 - $x) + abs($y1 - $y) <= 50 * $dbu && [dict exists $clock_pins [get_full_name $load]]} {
+        lappend loads $load
+      }
+    }
+    utl::info FLW 213 [format "%s: %s at %.3f ns behind %.0f um of leaf wire, sg13g2_buf_8 beside it for %d clock pins" \
+      $label [get_full_name $pin] [get_property $pin slew_max] [expr {(abs($x - $x0) + abs($y - $y0)) / $dbu}] [llength $loads]]
+    insert_buffer -load_pins $loads -buffer_cell sg13g2_buf_8 -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+      -buffer_name clock_leaf_${label}_$serial -net_name clock_leaf_${label}_$serial
+    incr serial
+  }
+  utl::info FLW 214 "$label: $serial register clock pins over [format %.3f $limit] ns behind long leaf wires given a buffer"
+  return $serial
+}
+
 # one pass of the change
 # Repair and tree padding run on the extraction of the routed database. The nets that a
 # pass makes or changes have no extraction and are timed without wire until the next one.
@@ -967,6 +1015,11 @@ proc change_pass {pass} {
   # took clock_mouth_core2_2's subtree from 7.591 to 6.180 ns and the others 0.25 to
   # 0.35 ns earlier.
   upsize_detoured_pads 0.3
+  # The second pass mends the register clock pins that the first pass's routes left over
+  # the limit (split_slow_clock_leaves); 0.200 ns at slow is about 150 ps at typical.
+  if {$pass == 2} {
+    split_slow_clock_leaves 0.200 eco_$pass
+  }
   buffer_gate_enables 1.0
   set core_target [balance_trees eco {}]
   match_register_tree_routed eco_$pass
