@@ -102,3 +102,34 @@ From the second session's log (FLW lines):
    own extraction, after        setup -0.033 ns slow (TNS -0.102 ns), hold +0.347 ns slow and
                                 +0.112 ns fast; no slew or capacitance violator
                                 (release-2: setup -0.019 ns, hold -0.123 ns fast, 9 violators)
+
+Sign-off
+--------
+
+``make signoff``'s func run (``--record``) on eco-16's build read SIGNOFF FAIL: 25
+checks passed, clocks was open, and antenna, slack and electrical failed only on the
+pending list, each with "nothing fails under the pending row ...: remove the row", since
+the three classes now pass. Figures (``report.json``):
+
+.. code-block:: text
+
+   Check                      eco-16                                     release-2
+   =========================  =========================================  ======================
+   setup, slow                func and capture +0.145 ns, shift +0.511   +0.123, +0.489
+   hold                       +0.121 ns fast and +0.369 ns slow in       -0.086 ns fast in func
+                              every mode
+   antenna                    0 nets                                     4 nets
+   electrical                 no pin over a limit                        8 slew, 1 capacitance
+   clock-pin slew, typical    1 of 6,383 pins, 203.06 ps at              318.4 ps, the same pin
+                              registers.s_axil_rdata[0]/CLK
+   port skew                  0.241 ns                                   0.242 ns
+   DRC, LVS, routing          0 violations (DRC 3,604 s, niced),         clean
+                              pass, 0 router violations
+   power, IR (func)           86.88 mW; VDD 1.066% (12.79 mV)            86.96 mW; 1.066%
+   placed cells, cell area    51,405 placed; 870,785 um2                 870,772 um2
+   =========================  =========================================  ======================
+
+The clock pin left over is the only register on ``clock_mouth_reg_210891``, whose pad
+stands 758 um east at pair 2's channel mouth; it was 0.272 ns at slow on the first pass's
+extraction too, so it comes from the tree stage's leaf, not from the change stage.
+3d53eb4 gives such a pin a buffer beside it in the second pass (eco-17).
