@@ -180,7 +180,10 @@ Status on the release
 Each finding's covering test or run, as it stands on release-2, the release
 run (``make signoff NUM_THREADS=14`` from a clean checkout of commit 3dc7349,
 then ``make release``), and on the test command ``make ci`` of the same
-commit. A finding whose covering check fails there stays open.
+commit. A finding whose covering check fails there stays open. The last column
+gives the status on eco-17 as well (runs/eco-17.rst: the change stage and
+``make signoff`` of 3d53eb4 on release-2's routed database, with the sign-off
+command's func run made again at c63a1e4), which is no release run.
 
 .. list-table::
    :header-rows: 1
@@ -216,8 +219,9 @@ commit. A finding whose covering check fails there stays open.
    * - L5
      - hold in func and capture on the routed database, and the shift-edge
        separation script
-     - open: hold misses in func at the fast corner (see the README); hold
-       in capture and the shift-edge separation pass
+     - open on release-2: hold misses in func at the fast corner; hold in
+       capture and the shift-edge separation pass. On eco-17: pass (hold
+       +0.121 ns fast in every mode, smallest shift-edge gap 8.837 ns)
    * - B1
      - setup in func on the routed database, which times the
        read-register to lane-input path
@@ -235,7 +239,11 @@ commit. A finding whose covering check fails there stays open.
        hold in shift on the routed database) and bench run shift
      - pass
    * - S5
-     - bench run reset_both, and ``scripts/reset_clear_timing.tcl`` on the
-       final layout
-     - open: the reset clear arcs miss at the slow corner (see the README);
-       bench run reset_both passes
+     - bench runs reset_both and axil (no core-domain read completes while
+       the core reset net is low), and ``scripts/reset_clear_timing.tcl`` on
+       the final layout
+     - open on release-2: the reset clear arcs miss at the slow corner;
+       bench run reset_both passes. On eco-17: pass (the check of d35c0f9,
+       which leaves out the clear arcs that cannot change a capture, with
+       its reasons in runs/reset-clear.rst: core reset to ``s_axil_rdata``
+       +0.422 ns slow), bench runs reset_both and axil pass

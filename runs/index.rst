@@ -578,6 +578,24 @@ Area is standard-cell area without the banks.
      - 21
      - 0
      - 870,772
+   * - eco-16
+     - as place-18
+     - the change stage's second pass of af65685 in a session of its own, on release-2's first-pass database, with antenna cells and pin limits; views, sign-off run, own checks
+     - +0.145
+     - 0.0
+     - +0.121 (fast)
+     - n/a
+     - 0
+     - 870,785
+   * - eco-17
+     - as place-18
+     - as eco-16 with the clock-leaf buffer of 3d53eb4 and the reset clear-arc check of d35c0f9; func sign-off made again at c63a1e4 with the pending list empty: SIGNOFF PASS
+     - +0.142
+     - 0.0
+     - +0.121 (fast)
+     - n/a
+     - 0
+     - 870,803
 
 Records
 -------
@@ -611,3 +629,7 @@ Records
    handoff-models
    release-1
    release-2
+   reset-clear
+   eco-16
+   eco-17
+   release-3
