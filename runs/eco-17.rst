@@ -73,4 +73,10 @@ at three corners), and ``make handoff-ir``, run again after the func run, writes
 reports of both cases (func 86.89 mW, VDD 1.066%, 1.332% at 1.25 times; shift 66.37 mW,
 VSS 0.927%, 1.159% at 1.25 times).
 
+The mutants check passed with "29 of 30 caught (0 others proved equivalent, 1 set
+aside)": the survivor, mutant 27 (bit 0 of a constant inverted in the window check of
+``spoke_ctrl.sv``, line 223), is the one that release-2's run proved equivalent, and
+``tests/formal/window_mutant.sh`` proves it changes no output. Why this run left it
+unproved was not looked into; it ran niced beside two flow runs.
+
 Not run on eco-17: ``make release`` (``signoff run --release``).

@@ -64,7 +64,7 @@ Each row gives eco-17's figure, and release-2's where it differs.
 | clock-pin slew and port skew | at most 150 ps (typical), 0.5 ns | worst 120.5 ps; port skew 0.288 ns (release-2: 318.4 ps at `registers.s_axil_rdata[0]`, 0.242 ns) | eco-17 |
 | static IR drop, func and shift at 1.25 x power | 2% per rail (sign-off: 1.6% at the workload's power) | func (86.89 mW): VDD 1.066%, VSS 1.012%; shift (66.37 mW): VDD 0.903%, VSS 0.927% (1.332%, 1.264%, 1.129% and 1.159% at 1.25 x, from the hand-off IR reports) | eco-17 |
 | own checks on the final netlist | pass | scan shift (65 checks), four-state reset (24), BIST with a faulty bank (38), shift edges (smallest gap 8.837 ns slow), the tree match (register tree +0.072 ns slow, -0.045 ns fast against the core trees, limit 0.150 ns) and the reset clear arcs (+0.422 ns slow from the core reset to `s_axil_rdata`, with the clear arcs that cannot change a capture left out, [record](runs/reset-clear.rst)) pass; hand-off checks (abstract, chains, timing models at three corners) pass (release-2: the reset clear arcs failed, -1.214 and -1.374 ns, with no arc left out) | eco-17 |
-| control mutants caught | at least 14 of 20 | 20 of 20; of the full draw "30 of 30 caught (1 others proved equivalent, 1 set aside)" in the command's words; a survivor of an earlier draw (a constant's bit 0 inverted in the window check of `spoke_ctrl.sv`) is proved to change no output by `tests/formal/window_mutant.sh` | eco-17, eco-12 |
+| control mutants caught | at least 14 of 20 | 20 of 20; of the full draw "29 of 30 caught (0 others proved equivalent, 1 set aside)" in the command's words: its survivor, mutant 27 (a constant's bit 0 inverted in the window check of `spoke_ctrl.sv`), is the one that release-2's run proved equivalent ("30 of 30 caught (1 others proved equivalent, 1 set aside)"), and `tests/formal/window_mutant.sh` proves it changes no output; why eco-17's run left it unproved was not looked into (it ran niced beside two flow runs) | eco-17, release-2, eco-12 |
 
 In eco-17 the sign-off command ran in func with `--record` (SIGNOFF PASS:
 routing, DRC, LVS, grid, parasitics, antenna, gate-level simulation, power,
