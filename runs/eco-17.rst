@@ -79,4 +79,10 @@ aside)": the survivor, mutant 27 (bit 0 of a constant inverted in the window che
 ``tests/formal/window_mutant.sh`` proves it changes no output. Why this run left it
 unproved was not looked into; it ran niced beside two flow runs.
 
-Not run on eco-17: ``make release`` (``signoff run --release``).
+The release bars
+----------------
+
+``make release NUM_THREADS=8`` on the same build (``signoff run --release``), 09:13 to
+09:32 UTC, niced beside release-3: **SIGNOFF PASS**, 30 checks passed, the record check
+among them (against the record that the func run had written); frozen, rebuilt, levels
+and faults not applicable. eco-17 is still no release run (see the top of this record).

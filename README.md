@@ -72,7 +72,8 @@ IR, setup and hold in every mode at both corners, recovery and removal, the
 electrical limits, the clock checks and every check of the design), in the
 shift IR case (power and IR pass) and the own checks, which all pass.
 [runs/signoff.csv](runs/signoff.csv) is the record that eco-17's func run
-wrote. No `make release` was run on eco-17's build. The runs before it (eco-8
+wrote. `make release` on eco-17's build (`signoff run --release`) also ends
+SIGNOFF PASS, 30 checks passed. The runs before it (eco-8
 to eco-16, release-1 and release-2) are in [runs/](runs/index.rst); bench
 figures are the same on every run since the RTL of 27e963c.
 
@@ -133,7 +134,8 @@ runs/reset-clear.rst):
 Open: none in `signoff/pending`. What is not yet done is the release run of
 this flow: one `make signoff` and `make release` from a clean checkout of one
 commit (release-3 was running when this commit was made), so the block is not
-signed off by a release run, and `signoff run --release` has not passed.
+signed off by a release run; `signoff run --release` passes on eco-17's build,
+which is not one.
 Weaknesses that stay: the reset clear-arc exclusion for `s_axil_rdata` rests on
 the RTL's read logic and a bench check, not on a proof over the netlist; why
 the second pass in one session lost those nets' wires was not traced inside
