@@ -28,6 +28,22 @@ Synthesis to routing
    7_route.odb   5154bfea6af37f3ff4d57c2d7d677baa   08:03
    ============  =================================  =======
 
-The route stage kept all 1,610 clock routes (FLW-0195, no FLW-0198). The change
-stage's first session started at 08:04 and routed 1,097 nets in its first detailed
-route, as release-2's.
+The route stage kept all 1,610 clock routes (FLW-0195, no FLW-0198).
+
+The change stage
+----------------
+
+.. code-block:: text
+
+   file               release-3                          the same file of
+   =================  =================================  ==========================
+   8_eco_pass1.odb    90c91c5d5f5cacc4450052b444f7fe63   release-2 (written 09:46)
+   8_eco.odb          0eda48712e4c7b573a81825f17519228   eco-17 (written 10:18)
+   =================  =================================  ==========================
+
+The first session (08:04 to 09:46) wrote the counts that eco-16 and eco-17 had been
+given by hand (1,446 nets routed, antenna nets 320, 17, 7, 5, 5). The second session
+(09:46 to 10:18) routed 564 nets in its first route, 43 clock nets among them, and
+ended with setup -0.033 ns slow and hold +0.113 ns fast on its own extraction, as
+eco-17's. So eco-17's figures are what this clean checkout builds; the sign-off runs of
+release-3 were still going when this was written.

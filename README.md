@@ -33,8 +33,10 @@ from a clean checkout of this commit, so the block is not yet signed off by the
 project's own bar. release-3, `make signoff` from a clean checkout at 14
 threads (started at af65685 and fast-forwarded to c63a1e4 before the change
 stage's second session, whose first session runs the same commands in both),
-was still running when this commit was made; its synthesized netlist and its
-placed, tree and routed databases are release-2's byte for byte.
+was still in its sign-off runs when this commit was made; its synthesized
+netlist and its placed, tree and routed databases are release-2's byte for byte,
+and its changed database is eco-17's byte for byte
+([record](runs/release-3.rst)).
 
 Release 1.0 is commit 3dc7349, built by release-2 ([record](runs/release-2.rst)):
 not signed off (SIGNOFF OPEN in func, SIGNOFF FAIL under the release bars), with
