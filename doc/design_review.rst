@@ -183,7 +183,9 @@ then ``make release``), and on the test command ``make ci`` of the same
 commit. A finding whose covering check fails there stays open. The last column
 gives the status on eco-17 as well (runs/eco-17.rst: the change stage and
 ``make signoff`` of 3d53eb4 on release-2's routed database, with the sign-off
-command's func run made again at c63a1e4), which is no release run.
+command's func run made again at c63a1e4), whose databases release-3 repeats
+byte for byte from a clean clone (runs/release-3.rst, fast-forwarded once
+during the run, so no release of one commit).
 
 .. list-table::
    :header-rows: 1

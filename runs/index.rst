@@ -596,6 +596,15 @@ Area is standard-cell area without the banks.
      - n/a
      - 0
      - 870,803
+   * - release-3
+     - as place-18
+     - make signoff and make release at 14 threads from a clean clone of af65685, fast-forwarded to c63a1e4 in the change stage's first session: every database release-2's or eco-17's byte for byte; SIGNOFF PASS in func and under the release bars
+     - +0.142
+     - 0.0
+     - +0.121 (fast)
+     - 21
+     - 0
+     - 870,803
 
 Records
 -------

@@ -13,30 +13,31 @@ shift current.
 
 ![routed design, banks grey, bank-pair channels orange](runs/route.png)
 
-Routed design of run eco-17 (commit 3d53eb4's change stage on the routed database of
-release-2), cells coloured by unit: two columns of eight banks, each pair's logic fenced
+Routed design of run release-3 (the same database as eco-17: commit 3d53eb4's change
+stage on release-2's routed database), cells coloured by unit: two columns of eight banks, each pair's logic fenced
 into its channel (orange) with buffers at the channel mouths, the bank merge in a square
 at mid-spine (red), the other units in the spine, pins north and west.
 
 ## Targets and measured results
 
-The newest figures are from eco-17 ([record](runs/eco-17.rst)), whose func
-sign-off ends **SIGNOFF PASS** (29 checks passed; frozen, rebuilt, levels,
-faults and record not applicable), with the shift IR case and every own check
-passing and `signoff/pending` empty. eco-17 is the change stage of commit
-3d53eb4 run in its second session on release-2's database after the first
-pass, then `make signoff` on that build, with the func sign-off made again at
-c63a1e4, whose only change to what it reads is the emptied pending list. It is
-**not a release run**: its stages up to the change stage's first pass were
-built by release-2 from a clean checkout of 3dc7349, not by one `make signoff`
-from a clean checkout of this commit, so the block is not yet signed off by the
-project's own bar. release-3, `make signoff` from a clean checkout at 14
-threads (started at af65685 and fast-forwarded to c63a1e4 before the change
-stage's second session, whose first session runs the same commands in both),
-was still in its sign-off runs when this commit was made; its synthesized
-netlist and its placed, tree and routed databases are release-2's byte for byte,
-and its changed database is eco-17's byte for byte
-([record](runs/release-3.rst)).
+The newest figures are from release-3 ([record](runs/release-3.rst)): `make
+signoff NUM_THREADS=14` and `make release NUM_THREADS=14` from a clean clone
+into an empty build folder, whose func sign-off ends **SIGNOFF PASS** (29
+checks passed; frozen, rebuilt, levels, faults and record not applicable) and
+whose release run ends **SIGNOFF PASS** under the release bars (30 passed),
+with the shift IR case and every own check passing and `signoff/pending`
+empty. Its databases repeat earlier runs byte for byte: the netlist and the
+placed, tree and routed databases are release-2's and route-22's, the first
+pass of the change stage release-2's, and the changed database eco-17's
+([record](runs/eco-17.rst)), whose figures are the same.
+
+It is not yet a release of one commit: the clone was made at af65685 and
+fast-forwarded to c63a1e4 while the change stage's first session ran (that
+session read af65685's `flow/eco.tcl`, which runs the same commands), and
+`make signoff`'s hand-off check step was run by hand, since make, finding the
+moved `flow/eco.tcl`, had started the change stage again there (stopped before
+it wrote a database). So no Release 1.1 is named yet; one clean checkout of
+the current commit, built with nothing moved, is the next run.
 
 Release 1.0 is commit 3dc7349, built by release-2 ([record](runs/release-2.rst)):
 not signed off (SIGNOFF OPEN in func, SIGNOFF FAIL under the release bars), with
@@ -44,38 +45,38 @@ hold at the fast corner, four antenna nets, nine bank pins over their electrical
 limits, one clock pin's slew and the reset clear arcs open. Its hand-off views
 and the figures of [doc/integration.rst](doc/integration.rst) are release-2's.
 
-Each row gives eco-17's figure, and release-2's where it differs.
+Each row gives release-3's figure (eco-17's, byte for byte), and release-2's where it differs.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| lanes | 4 to 8 | 4 | eco-17, bench workload |
-| spoke cycles over 4096/lanes | at most 32 | 23 (1,047 cycles a spoke) | eco-17, bench workload |
-| video beat to score beat | at most 11 cycles | 11 | eco-17, bench workload |
-| cells | about 35,500 (first estimate 31,000) | 35,717 counted by the sign-off command, the 16 banks included; 870,803 um² of placed cells (release-2: 870,772) | eco-17 |
-| core outline | (cell area + 2.40 mm2) / 0.53 at 1.5:1 | 2,897.3 x 1,931.6 um (die 2,917.4 x 1,954.3 um), 58.5% utilization | eco-17 |
-| setup at the slow corner, placed | WNS no worse than -0.43 ns | +0.028 ns (ideal clocks, fitted wire parasitics) | release-2, whose placed database eco-17 uses |
-| setup and hold after the clock tree | no negative slack | setup +0.018 ns slow, hold +0.023 ns fast (placement parasitics) | release-2, whose tree database eco-17 uses |
-| scan chains | 16, lengths within 5% | 16, 395 to 402 flops (1.77%), one lockup latch | eco-17 |
-| global routing | no overflow | 16 single units at bank pin edges and 5 units elsewhere on the last route | release-2, whose routed database eco-17 uses |
-| detailed routing | no DRC | 0 violations after the route stage and after every route of the change stage | eco-17 |
-| DRC and LVS (sign-off decks) | clean | clean | eco-17 |
-| antenna rules | no violation | 0 nets (318 before the change stage; release-2: 4) | eco-17 |
-| setup, all modes, routed | no negative slack | pass in every mode at both corners: func and capture +0.142 ns, shift +0.515 ns at the slow corner (release-2: +0.123, +0.489) | eco-17 |
-| hold, recovery and removal, all modes, routed | no negative slack | pass in every mode at both corners: hold +0.121 ns fast, +0.365 ns slow; recovery and removal pass (release-2: hold -0.086 ns fast in func, 134 endpoints) | eco-17 |
-| slew and capacitance | within the Liberty limits | pass in every mode (release-2: 8 slew and 1 capacitance pins over) | eco-17 |
-| clock-pin slew and port skew | at most 150 ps (typical), 0.5 ns | worst 120.5 ps; port skew 0.288 ns (release-2: 318.4 ps at `registers.s_axil_rdata[0]`, 0.242 ns) | eco-17 |
-| static IR drop, func and shift at 1.25 x power | 2% per rail (sign-off: 1.6% at the workload's power) | func (86.89 mW): VDD 1.066%, VSS 1.012%; shift (66.37 mW): VDD 0.903%, VSS 0.927% (1.332%, 1.264%, 1.129% and 1.159% at 1.25 x, from the hand-off IR reports) | eco-17 |
-| own checks on the final netlist | pass | scan shift (65 checks), four-state reset (24), BIST with a faulty bank (38), shift edges (smallest gap 8.837 ns slow), the tree match (register tree +0.072 ns slow, -0.045 ns fast against the core trees, limit 0.150 ns) and the reset clear arcs (+0.422 ns slow from the core reset to `s_axil_rdata`, with the clear arcs that cannot change a capture left out, [record](runs/reset-clear.rst)) pass; hand-off checks (abstract, chains, timing models at three corners) pass (release-2: the reset clear arcs failed, -1.214 and -1.374 ns, with no arc left out) | eco-17 |
-| control mutants caught | at least 14 of 20 | 20 of 20; of the full draw "29 of 30 caught (0 others proved equivalent, 1 set aside)" in the command's words: its survivor, mutant 27 (a constant's bit 0 inverted in the window check of `spoke_ctrl.sv`), is the one that release-2's run proved equivalent ("30 of 30 caught (1 others proved equivalent, 1 set aside)"), and `tests/formal/window_mutant.sh` proves it changes no output; why eco-17's run left it unproved was not looked into (it ran niced beside two flow runs) | eco-17, release-2, eco-12 |
+| lanes | 4 to 8 | 4 | release-3, bench workload |
+| spoke cycles over 4096/lanes | at most 32 | 23 (1,047 cycles a spoke) | release-3, bench workload |
+| video beat to score beat | at most 11 cycles | 11 | release-3, bench workload |
+| cells | about 35,500 (first estimate 31,000) | 35,717 counted by the sign-off command, the 16 banks included; 870,803 um² of placed cells (release-2: 870,772) | release-3 (and eco-17) |
+| core outline | (cell area + 2.40 mm2) / 0.53 at 1.5:1 | 2,897.3 x 1,931.6 um (die 2,917.4 x 1,954.3 um), 58.5% utilization | release-3 (and eco-17) |
+| setup at the slow corner, placed | WNS no worse than -0.43 ns | +0.028 ns (ideal clocks, fitted wire parasitics) | release-2, whose placed database release-3 repeats byte for byte |
+| setup and hold after the clock tree | no negative slack | setup +0.018 ns slow, hold +0.023 ns fast (placement parasitics) | release-2, whose tree database release-3 repeats byte for byte |
+| scan chains | 16, lengths within 5% | 16, 395 to 402 flops (1.77%), one lockup latch | release-3 (and eco-17) |
+| global routing | no overflow | 16 single units at bank pin edges and 5 units elsewhere on the last route | release-2, whose routed database release-3 repeats byte for byte |
+| detailed routing | no DRC | 0 violations after the route stage and after every route of the change stage | release-3 (and eco-17) |
+| DRC and LVS (sign-off decks) | clean | clean | release-3 (and eco-17) |
+| antenna rules | no violation | 0 nets (318 before the change stage; release-2: 4) | release-3 (and eco-17) |
+| setup, all modes, routed | no negative slack | pass in every mode at both corners: func and capture +0.142 ns, shift +0.515 ns at the slow corner (release-2: +0.123, +0.489) | release-3 (and eco-17) |
+| hold, recovery and removal, all modes, routed | no negative slack | pass in every mode at both corners: hold +0.121 ns fast, +0.365 ns slow; recovery and removal pass (release-2: hold -0.086 ns fast in func, 134 endpoints) | release-3 (and eco-17) |
+| slew and capacitance | within the Liberty limits | pass in every mode (release-2: 8 slew and 1 capacitance pins over) | release-3 (and eco-17) |
+| clock-pin slew and port skew | at most 150 ps (typical), 0.5 ns | worst 120.5 ps; port skew 0.288 ns (release-2: 318.4 ps at `registers.s_axil_rdata[0]`, 0.242 ns) | release-3 (and eco-17) |
+| static IR drop, func and shift at 1.25 x power | 2% per rail (sign-off: 1.6% at the workload's power) | func (86.89 mW): VDD 1.066%, VSS 1.012%; shift (66.37 mW): VDD 0.903%, VSS 0.927% (1.332%, 1.264%, 1.129% and 1.159% at 1.25 x, from the hand-off IR reports) | release-3 (and eco-17) |
+| own checks on the final netlist | pass | scan shift (65 checks), four-state reset (24), BIST with a faulty bank (38), shift edges (smallest gap 8.837 ns slow), the tree match (register tree +0.072 ns slow, -0.045 ns fast against the core trees, limit 0.150 ns) and the reset clear arcs (+0.422 ns slow from the core reset to `s_axil_rdata`, with the clear arcs that cannot change a capture left out, [record](runs/reset-clear.rst)) pass; hand-off checks (abstract, chains, timing models at three corners) pass (release-2: the reset clear arcs failed, -1.214 and -1.374 ns, with no arc left out) | release-3 (and eco-17) |
+| control mutants caught | at least 14 of 20 | 20 of 20; of the full draw "30 of 30 caught (1 others proved equivalent, 1 set aside)" in the command's words (eco-17's niced run: 29 of 30, leaving mutant 27, a constant's bit 0 inverted in the window check of `spoke_ctrl.sv`, unproved); `tests/formal/window_mutant.sh` proves that mutant changes no output | release-3, eco-17, eco-12 |
 
-In eco-17 the sign-off command ran in func with `--record` (SIGNOFF PASS:
+In release-3, as in eco-17, the sign-off command ran in func with `--record` (SIGNOFF PASS:
 routing, DRC, LVS, grid, parasitics, antenna, gate-level simulation, power,
 IR, setup and hold in every mode at both corners, recovery and removal, the
 electrical limits, the clock checks and every check of the design), in the
 shift IR case (power and IR pass) and the own checks, which all pass.
 [runs/signoff.csv](runs/signoff.csv) is the record that eco-17's func run
-wrote. `make release` on eco-17's build (`signoff run --release`) also ends
-SIGNOFF PASS, 30 checks passed. The runs before it (eco-8
+wrote, and release-3's func run wrote the same file. `make release`
+(`signoff run --release`) ends SIGNOFF PASS, 30 checks passed, on both builds. The runs before it (eco-8
 to eco-16, release-1 and release-2) are in [runs/](runs/index.rst); bench
 figures are the same on every run since the RTL of 27e963c.
 
@@ -134,10 +135,9 @@ runs/reset-clear.rst):
   `SELF_TEST=1` on release-2's layout.
 
 Open: none in `signoff/pending`. What is not yet done is the release run of
-this flow: one `make signoff` and `make release` from a clean checkout of one
-commit (release-3 was running when this commit was made), so the block is not
-signed off by a release run; `signoff run --release` passes on eco-17's build,
-which is not one.
+one commit with nothing moved: release-3 passes every check and the release
+bars, but its checkout was fast-forwarded during the run and one of its steps
+was run by hand (above), so Release 1.1 is not named.
 Weaknesses that stay: the reset clear-arc exclusion for `s_axil_rdata` rests on
 the RTL's read logic and a bench check, not on a proof over the netlist; why
 the second pass in one session lost those nets' wires was not traced inside
