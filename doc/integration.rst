@@ -5,10 +5,11 @@ The chip places ``tbd_integrator`` with its long edge facing the memory
 subsystem, connects the four streams on the north edge in the neighbor's pin
 order, and brings AXI4-Lite, clocks, resets and test control to the west
 edge. The notes below give what the chip must guarantee for the block to
-work and to meet its sign-off. Measured figures are from run release-2, the
-release run: a clean checkout of commit 3dc7349 built from synthesis to GDS
-and views by one ``make signoff NUM_THREADS=14``, and from the hand-off
-checks that the same command ran on its views.
+work and to meet its sign-off. Measured figures are from run release-3: a
+clean checkout built from synthesis to GDS and views by one ``make signoff
+NUM_THREADS=14`` (its record in the runs folder gives the commits), and from
+the hand-off checks run on its views. Its views come from the same routed
+and changed databases as eco-17's.
 
 Outline and pins
 ----------------
@@ -91,7 +92,7 @@ each case, counted from the chip's supply to the cells. The block's drop
 from its taps and the chip's drop to the taps add, so the chip's share is
 what the block leaves. The block's sign-off measures its drop with
 ideal supplies at the taps, at the case's own power, against 1.6%, which is
-2% at 1.25 times power. The figures below are release-2's, from the sign-off runs
+2% at 1.25 times power. The figures below are release-3's, from the sign-off runs
 in both cases, scaled linearly to 1.25 times power. The drop maps are in the
 hand-off views.
 
@@ -106,25 +107,25 @@ hand-off views.
      - at 1.25 x power
      - left for the chip at 1.25 x power
    * - func
-     - 86.96 mW
+     - 86.89 mW
      - VDD
      - 12.8 mV (1.066%)
      - 1.332%
      - 8.0 mV (0.668%)
    * - func
-     - 86.96 mW
+     - 86.89 mW
      - VSS
      - 12.1 mV (1.012%)
-     - 1.265%
-     - 8.8 mV (0.735%)
+     - 1.264%
+     - 8.8 mV (0.736%)
    * - shift
-     - 66.43 mW
+     - 66.37 mW
      - VDD
-     - 10.8 mV (0.904%)
+     - 10.8 mV (0.903%)
      - 1.129%
      - 10.5 mV (0.871%)
    * - shift
-     - 66.43 mW
+     - 66.37 mW
      - VSS
      - 11.1 mV (0.927%)
      - 1.159%
@@ -157,7 +158,7 @@ The port budgets of the block's SDCs count from the mean clock arrival at
 the block's port registers, so the chip's tree must bring the neighbor's
 clock edge to where the block's registers see theirs. The timing models give
 the block's insertion delay from each clock pin as clock tree path arcs,
-whose shortest and longest values in release-2's models, over rising and
+whose shortest and longest values in release-3's models, over rising and
 falling edges, are these.
 
 .. list-table::
@@ -170,19 +171,19 @@ falling edges, are these.
      - fast
    * - ``clk_core``
      - 0.70 to 5.66 ns
-     - 0.43 to 3.57 ns
-     - 0.29 to 2.45 ns
+     - 0.43 to 3.54 ns
+     - 0.29 to 2.42 ns
    * - ``clk_reg``
      - 4.97 to 5.68 ns
-     - 3.11 to 3.55 ns
+     - 3.12 to 3.55 ns
      - 2.09 to 2.40 ns
 
 The shortest ``clk_core`` figure is the phase counter's, just behind the
 root mux. At the slow corner the banks' clock pins are reached at 2.57 to
-3.76 ns (mean 2.77 ns), the 6,007 flops of the four core trees at a mean of
-5.20 ns and the register tree's 370 sinks at 5.26 ns, from the clock ports
+2.78 ns (mean 2.65 ns), the 6,007 flops of the four core trees at a mean of
+5.19 ns and the register tree's 370 sinks at 5.27 ns, from the clock ports
 without derates (``scripts/clock_trees.tcl`` in ``make signoff``,
-release-2).
+release-3).
 
 Resets
 ------
@@ -359,8 +360,8 @@ signoff`` has run both sign-off cases.
        a drop map of each rail in each case, and the analysis's own report
 
 The late model gives each clock-to-output arc the latest arrival, so a chip
-that reads it alone takes output hold from the late path, up to 2.99 ns too
-late at the slow corner (``video_tready``, release-2, the smallest table
+that reads it alone takes output hold from the late path, up to 2.95 ns too
+late at the slow corner (``video_tready``, release-3, the smallest table
 values of the two models). The early model corrects
 that. Both models must be timed with propagated clocks. With ideal clocks
 OpenSTA adds the clock tree path arcs to check arcs that already hold the
@@ -389,7 +390,7 @@ deliberately altered copy and failed there.
    * - check
      - covers
      - does not cover
-     - release-2
+     - release-3
    * - ``scripts/check_liberty.sh``
      - at each corner, the worst setup and hold slack at every port, from an
        OpenROAD session on the routed netlist with the corner's SPEF against
@@ -401,7 +402,7 @@ deliberately altered copy and failed there.
        ports (not checked in the block's own constraints), the clock tree
        path values
      - passes, 696 figures a corner. Largest difference: slow 0.0012 ns
-       of the 0.0616 ns allowed, typ 0.0010 of 0.0388 ns, fast 0.0010 of
+       of the 0.0615 ns allowed, typ 0.0010 of 0.0387 ns, fast 0.0010 of
        0.0254 ns, all at ``score_tdata[58]``
    * - ``scripts/check_lef.py``
      - size and class, every pin's direction, use, layer and shapes against
@@ -432,5 +433,5 @@ covers the taps with the TopMetal1 obstruction and stops its obstructions
 swapped. The chain check failed on a listing with two flops swapped and on a
 netlist with the lockup latch's input cut.
 
-The GDS itself is checked by sign-off. In release-2 the sign-off DRC and LVS
+The GDS itself is checked by sign-off. In release-3 the sign-off DRC and LVS
 of this GDS pass.

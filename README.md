@@ -42,8 +42,8 @@ the current commit, built with nothing moved, is the next run.
 Release 1.0 is commit 3dc7349, built by release-2 ([record](runs/release-2.rst)):
 not signed off (SIGNOFF OPEN in func, SIGNOFF FAIL under the release bars), with
 hold at the fast corner, four antenna nets, nine bank pins over their electrical
-limits, one clock pin's slew and the reset clear arcs open. Its hand-off views
-and the figures of [doc/integration.rst](doc/integration.rst) are release-2's.
+limits, one clock pin's slew and the reset clear arcs open. The figures of
+[doc/integration.rst](doc/integration.rst) are release-3's, from its hand-off views.
 
 Each row gives release-3's figure (eco-17's, byte for byte), and release-2's where it differs.
 
