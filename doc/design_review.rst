@@ -177,15 +177,12 @@ Second review
 Status on the release
 ---------------------
 
-Each finding's covering test or run, as it stands on release-2, the release
-run (``make signoff NUM_THREADS=14`` from a clean checkout of commit 3dc7349,
-then ``make release``), and on the test command ``make ci`` of the same
-commit. A finding whose covering check fails there stays open. The last column
-gives the status on eco-17 as well (runs/eco-17.rst: the change stage and
-``make signoff`` of 3d53eb4 on release-2's routed database, with the sign-off
-command's func run made again at c63a1e4), whose databases release-3 repeats
-byte for byte from a clean clone (runs/release-3.rst, fast-forwarded once
-during the run, so no release of one commit).
+Each finding's covering test or run, as it stands on release-4, the run of
+Release 1.1 (``make signoff NUM_THREADS=14`` from a clean checkout of commit
+6f1ef76, then ``make release``, runs/release-4.rst), and on the test command
+``make ci`` of the same commit. A finding whose covering check fails there
+stays open. Where the status on release-2, the run of Release 1.0 (commit
+3dc7349), differed, the last column gives it too.
 
 .. list-table::
    :header-rows: 1
@@ -221,9 +218,8 @@ during the run, so no release of one commit).
    * - L5
      - hold in func and capture on the routed database, and the shift-edge
        separation script
-     - open on release-2: hold misses in func at the fast corner; hold in
-       capture and the shift-edge separation pass. On eco-17: pass (hold
-       +0.121 ns fast in every mode, smallest shift-edge gap 8.837 ns)
+     - pass (hold +0.121 ns fast in every mode, smallest shift-edge gap
+       8.837 ns); on release-2 hold missed in func at the fast corner
    * - B1
      - setup in func on the routed database, which times the
        read-register to lane-input path
@@ -244,8 +240,8 @@ during the run, so no release of one commit).
      - bench runs reset_both and axil (no core-domain read completes while
        the core reset net is low), and ``scripts/reset_clear_timing.tcl`` on
        the final layout
-     - open on release-2: the reset clear arcs miss at the slow corner;
-       bench run reset_both passes. On eco-17: pass (the check of d35c0f9,
-       which leaves out the clear arcs that cannot change a capture, with
-       its reasons in runs/reset-clear.rst: core reset to ``s_axil_rdata``
-       +0.422 ns slow), bench runs reset_both and axil pass
+     - pass (the check of d35c0f9, which leaves out the clear arcs that
+       cannot change a capture, with its reasons in runs/reset-clear.rst:
+       core reset to ``s_axil_rdata`` +0.422 ns slow), bench runs
+       reset_both and axil pass; on release-2 the reset clear arcs missed
+       at the slow corner, with no arc left out

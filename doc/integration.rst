@@ -5,11 +5,10 @@ The chip places ``tbd_integrator`` with its long edge facing the memory
 subsystem, connects the four streams on the north edge in the neighbor's pin
 order, and brings AXI4-Lite, clocks, resets and test control to the west
 edge. The notes below give what the chip must guarantee for the block to
-work and to meet its sign-off. Measured figures are from run release-3: a
-clean checkout built from synthesis to GDS and views by one ``make signoff
-NUM_THREADS=14`` (its record in the runs folder gives the commits), and from
-the hand-off checks run on its views. Its views come from the same routed
-and changed databases as eco-17's.
+work and to meet its sign-off. Measured figures are from run release-4, the
+run of Release 1.1: a clean checkout of commit 6f1ef76 built from synthesis
+to GDS and views by one ``make signoff NUM_THREADS=14``, and from the
+hand-off checks that the same command ran on its views.
 
 Outline and pins
 ----------------
@@ -92,7 +91,7 @@ each case, counted from the chip's supply to the cells. The block's drop
 from its taps and the chip's drop to the taps add, so the chip's share is
 what the block leaves. The block's sign-off measures its drop with
 ideal supplies at the taps, at the case's own power, against 1.6%, which is
-2% at 1.25 times power. The figures below are release-3's, from the sign-off runs
+2% at 1.25 times power. The figures below are release-4's, from the sign-off runs
 in both cases, scaled linearly to 1.25 times power. The drop maps are in the
 hand-off views.
 
@@ -158,7 +157,7 @@ The port budgets of the block's SDCs count from the mean clock arrival at
 the block's port registers, so the chip's tree must bring the neighbor's
 clock edge to where the block's registers see theirs. The timing models give
 the block's insertion delay from each clock pin as clock tree path arcs,
-whose shortest and longest values in release-3's models, over rising and
+whose shortest and longest values in release-4's models, over rising and
 falling edges, are these.
 
 .. list-table::
@@ -183,7 +182,7 @@ root mux. At the slow corner the banks' clock pins are reached at 2.57 to
 2.78 ns (mean 2.65 ns), the 6,007 flops of the four core trees at a mean of
 5.19 ns and the register tree's 370 sinks at 5.27 ns, from the clock ports
 without derates (``scripts/clock_trees.tcl`` in ``make signoff``,
-release-3).
+release-4).
 
 Resets
 ------
@@ -361,7 +360,7 @@ signoff`` has run both sign-off cases.
 
 The late model gives each clock-to-output arc the latest arrival, so a chip
 that reads it alone takes output hold from the late path, up to 2.95 ns too
-late at the slow corner (``video_tready``, release-3, the smallest table
+late at the slow corner (``video_tready``, release-4, the smallest table
 values of the two models). The early model corrects
 that. Both models must be timed with propagated clocks. With ideal clocks
 OpenSTA adds the clock tree path arcs to check arcs that already hold the
@@ -390,7 +389,7 @@ deliberately altered copy and failed there.
    * - check
      - covers
      - does not cover
-     - release-3
+     - release-4
    * - ``scripts/check_liberty.sh``
      - at each corner, the worst setup and hold slack at every port, from an
        OpenROAD session on the routed netlist with the corner's SPEF against
@@ -433,5 +432,5 @@ covers the taps with the TopMetal1 obstruction and stops its obstructions
 swapped. The chain check failed on a listing with two flops swapped and on a
 netlist with the lockup latch's input cut.
 
-The GDS itself is checked by sign-off. In release-3 the sign-off DRC and LVS
+The GDS itself is checked by sign-off. In release-4 the sign-off DRC and LVS
 of this GDS pass.

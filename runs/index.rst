@@ -605,6 +605,15 @@ Area is standard-cell area without the banks.
      - 21
      - 0
      - 870,803
+   * - release-4
+     - as place-18
+     - Release 1.1: make signoff and make release at 14 threads from a clean clone of 6f1ef76 with nothing moved: every database release-3's byte for byte; SIGNOFF PASS in func and under the release bars, every own check and hand-off check passing
+     - +0.142
+     - 0.0
+     - +0.121 (fast)
+     - 21
+     - 0
+     - 870,803
 
 Records
 -------
@@ -642,3 +651,4 @@ Records
    eco-16
    eco-17
    release-3
+   release-4

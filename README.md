@@ -13,71 +13,68 @@ shift current.
 
 ![routed design, banks grey, bank-pair channels orange](runs/route.png)
 
-Routed design of run release-3 (the same database as eco-17: commit 3d53eb4's change
-stage on release-2's routed database), cells coloured by unit: two columns of eight banks, each pair's logic fenced
+Routed design of Release 1.1 (run release-4, commit 6f1ef76), cells coloured by unit: two columns of eight banks, each pair's logic fenced
 into its channel (orange) with buffers at the channel mouths, the bank merge in a square
 at mid-spine (red), the other units in the spine, pins north and west.
 
 ## Targets and measured results
 
-The newest figures are from release-3 ([record](runs/release-3.rst)): `make
-signoff NUM_THREADS=14` and `make release NUM_THREADS=14` from a clean clone
-into an empty build folder, whose func sign-off ends **SIGNOFF PASS** (29
-checks passed; frozen, rebuilt, levels, faults and record not applicable) and
-whose release run ends **SIGNOFF PASS** under the release bars (30 passed),
-with the shift IR case and every own check passing and `signoff/pending`
-empty. Its databases repeat earlier runs byte for byte: the netlist and the
-placed, tree and routed databases are release-2's and route-22's, the first
-pass of the change stage release-2's, and the changed database eco-17's
-([record](runs/eco-17.rst)), whose figures are the same.
+The figures are from release-4 ([record](runs/release-4.rst)), which is
+**Release 1.1, commit 6f1ef76**: a clean clone of that commit, `build/` a
+link to an empty folder, then `make signoff NUM_THREADS=14` and `make
+release NUM_THREADS=14`, with nothing in the checkout moved during the run.
+Its func sign-off ends **SIGNOFF PASS** (29 checks passed; frozen, rebuilt,
+levels, faults and record not applicable), its release run ends **SIGNOFF
+PASS** under the release bars (30 passed), the shift IR case and every own
+check pass, `make signoff` ends with "sign-off steps all passed", and
+`signoff/pending` is empty. The block is signed off at its targets.
+[runs/signoff.csv](runs/signoff.csv) is the record that release-4's func run
+wrote. The commits after 6f1ef76 change records and documents only.
 
-It is not yet a release of one commit: the clone was made at af65685 and
-fast-forwarded to c63a1e4 while the change stage's first session ran (that
-session read af65685's `flow/eco.tcl`, which runs the same commands), and
-`make signoff`'s hand-off check step was run by hand, since make, finding the
-moved `flow/eco.tcl`, had started the change stage again there (stopped before
-it wrote a database). So no Release 1.1 is named yet; one clean checkout of
-the current commit, built with nothing moved, is the next run.
+Its databases repeat earlier runs byte for byte: the netlist and the placed,
+tree and routed databases are route-22's (and release-2's and release-3's),
+the first pass of the change stage release-2's, and the changed database
+eco-17's and release-3's ([record](runs/eco-17.rst)).
 
 Release 1.0 is commit 3dc7349, built by release-2 ([record](runs/release-2.rst)):
 not signed off (SIGNOFF OPEN in func, SIGNOFF FAIL under the release bars), with
 hold at the fast corner, four antenna nets, nine bank pins over their electrical
 limits, one clock pin's slew and the reset clear arcs open. The figures of
-[doc/integration.rst](doc/integration.rst) are release-3's, from its hand-off views.
+[doc/integration.rst](doc/integration.rst) are release-4's, from its hand-off views.
 
-Each row gives release-3's figure (eco-17's, byte for byte), and release-2's where it differs.
+Each row gives release-4's figure, and release-2's (Release 1.0) where it differs.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| lanes | 4 to 8 | 4 | release-3, bench workload |
-| spoke cycles over 4096/lanes | at most 32 | 23 (1,047 cycles a spoke) | release-3, bench workload |
-| video beat to score beat | at most 11 cycles | 11 | release-3, bench workload |
-| cells | about 35,500 (first estimate 31,000) | 35,717 counted by the sign-off command, the 16 banks included; 870,803 um² of placed cells (release-2: 870,772) | release-3 (and eco-17) |
-| core outline | (cell area + 2.40 mm2) / 0.53 at 1.5:1 | 2,897.3 x 1,931.6 um (die 2,917.4 x 1,954.3 um), 58.5% utilization | release-3 (and eco-17) |
-| setup at the slow corner, placed | WNS no worse than -0.43 ns | +0.028 ns (ideal clocks, fitted wire parasitics) | release-2, whose placed database release-3 repeats byte for byte |
-| setup and hold after the clock tree | no negative slack | setup +0.018 ns slow, hold +0.023 ns fast (placement parasitics) | release-2, whose tree database release-3 repeats byte for byte |
-| scan chains | 16, lengths within 5% | 16, 395 to 402 flops (1.77%), one lockup latch | release-3 (and eco-17) |
-| global routing | no overflow | 16 single units at bank pin edges and 5 units elsewhere on the last route | release-2, whose routed database release-3 repeats byte for byte |
-| detailed routing | no DRC | 0 violations after the route stage and after every route of the change stage | release-3 (and eco-17) |
-| DRC and LVS (sign-off decks) | clean | clean | release-3 (and eco-17) |
-| antenna rules | no violation | 0 nets (318 before the change stage; release-2: 4) | release-3 (and eco-17) |
-| setup, all modes, routed | no negative slack | pass in every mode at both corners: func and capture +0.142 ns, shift +0.515 ns at the slow corner (release-2: +0.123, +0.489) | release-3 (and eco-17) |
-| hold, recovery and removal, all modes, routed | no negative slack | pass in every mode at both corners: hold +0.121 ns fast, +0.365 ns slow; recovery and removal pass (release-2: hold -0.086 ns fast in func, 134 endpoints) | release-3 (and eco-17) |
-| slew and capacitance | within the Liberty limits | pass in every mode (release-2: 8 slew and 1 capacitance pins over) | release-3 (and eco-17) |
-| clock-pin slew and port skew | at most 150 ps (typical), 0.5 ns | worst 120.5 ps; port skew 0.288 ns (release-2: 318.4 ps at `registers.s_axil_rdata[0]`, 0.242 ns) | release-3 (and eco-17) |
-| static IR drop, func and shift at 1.25 x power | 2% per rail (sign-off: 1.6% at the workload's power) | func (86.89 mW): VDD 1.066%, VSS 1.012%; shift (66.37 mW): VDD 0.903%, VSS 0.927% (1.332%, 1.264%, 1.129% and 1.159% at 1.25 x, from the hand-off IR reports) | release-3 (and eco-17) |
-| own checks on the final netlist | pass | scan shift (65 checks), four-state reset (24), BIST with a faulty bank (38), shift edges (smallest gap 8.837 ns slow), the tree match (register tree +0.072 ns slow, -0.045 ns fast against the core trees, limit 0.150 ns) and the reset clear arcs (+0.422 ns slow from the core reset to `s_axil_rdata`, with the clear arcs that cannot change a capture left out, [record](runs/reset-clear.rst)) pass; hand-off checks (abstract, chains, timing models at three corners) pass (release-2: the reset clear arcs failed, -1.214 and -1.374 ns, with no arc left out) | release-3 (and eco-17) |
-| control mutants caught | at least 14 of 20 | 20 of 20; of the full draw "30 of 30 caught (1 others proved equivalent, 1 set aside)" in the command's words (eco-17's niced run: 29 of 30, leaving mutant 27, a constant's bit 0 inverted in the window check of `spoke_ctrl.sv`, unproved); `tests/formal/window_mutant.sh` proves that mutant changes no output | release-3, eco-17, eco-12 |
+| lanes | 4 to 8 | 4 | release-4, bench workload |
+| spoke cycles over 4096/lanes | at most 32 | 23 (1,047 cycles a spoke) | release-4, bench workload |
+| video beat to score beat | at most 11 cycles | 11 | release-4, bench workload |
+| cells | about 35,500 (first estimate 31,000) | 35,717 counted by the sign-off command, the 16 banks included; 870,803 um² of placed cells (release-2: 870,772) | release-4 |
+| core outline | (cell area + 2.40 mm2) / 0.53 at 1.5:1 | 2,897.3 x 1,931.6 um (die 2,917.4 x 1,954.3 um), 58.5% utilization | release-4 |
+| setup at the slow corner, placed | WNS no worse than -0.43 ns | +0.028 ns (ideal clocks, fitted wire parasitics) | release-2, whose placed database release-4 repeats byte for byte |
+| setup and hold after the clock tree | no negative slack | setup +0.018 ns slow, hold +0.023 ns fast (placement parasitics) | release-2, whose tree database release-4 repeats byte for byte |
+| scan chains | 16, lengths within 5% | 16, 395 to 402 flops (1.77%), one lockup latch | release-4 |
+| global routing | no overflow | 16 single units at bank pin edges and 5 units elsewhere on the last route | release-2, whose routed database release-4 repeats byte for byte |
+| detailed routing | no DRC | 0 violations after the route stage and after every route of the change stage | release-4 |
+| DRC and LVS (sign-off decks) | clean | clean | release-4 |
+| antenna rules | no violation | 0 nets (318 before the change stage; release-2: 4) | release-4 |
+| setup, all modes, routed | no negative slack | pass in every mode at both corners: func and capture +0.142 ns, shift +0.515 ns at the slow corner (release-2: +0.123, +0.489) | release-4 |
+| hold, recovery and removal, all modes, routed | no negative slack | pass in every mode at both corners: hold +0.121 ns fast, +0.365 ns slow; recovery and removal pass (release-2: hold -0.086 ns fast in func, 134 endpoints) | release-4 |
+| slew and capacitance | within the Liberty limits | pass in every mode (release-2: 8 slew and 1 capacitance pins over) | release-4 |
+| clock-pin slew and port skew | at most 150 ps (typical), 0.5 ns | worst 120.5 ps; port skew 0.288 ns (release-2: 318.4 ps at `registers.s_axil_rdata[0]`, 0.242 ns) | release-4 |
+| static IR drop, func and shift at 1.25 x power | 2% per rail (sign-off: 1.6% at the workload's power) | func (86.89 mW): VDD 1.066%, VSS 1.012%; shift (66.37 mW): VDD 0.903%, VSS 0.927% (1.332%, 1.264%, 1.129% and 1.159% at 1.25 x, from the hand-off IR reports) | release-4 |
+| own checks on the final netlist | pass | scan shift (65 checks), four-state reset (24), BIST with a faulty bank (38), shift edges (smallest gap 8.837 ns slow), the tree match (register tree +0.072 ns slow, -0.045 ns fast against the core trees, limit 0.150 ns) and the reset clear arcs (+0.422 ns slow from the core reset to `s_axil_rdata`, with the clear arcs that cannot change a capture left out, [record](runs/reset-clear.rst)) pass; hand-off checks (abstract, chains, timing models at three corners) pass (release-2: the reset clear arcs failed, -1.214 and -1.374 ns, with no arc left out) | release-4 |
+| control mutants caught | at least 14 of 20 | 20 of 20; of the full draw "30 of 30 caught (1 others proved equivalent, 1 set aside)" in the command's words (eco-17's niced run: 29 of 30, leaving mutant 27, a constant's bit 0 inverted in the window check of `spoke_ctrl.sv`, unproved); `tests/formal/window_mutant.sh` proves that mutant changes no output | release-4, eco-17, eco-12 |
 
-In release-3, as in eco-17, the sign-off command ran in func with `--record` (SIGNOFF PASS:
+In release-4 the sign-off command ran in func with `--record` (SIGNOFF PASS:
 routing, DRC, LVS, grid, parasitics, antenna, gate-level simulation, power,
 IR, setup and hold in every mode at both corners, recovery and removal, the
 electrical limits, the clock checks and every check of the design), in the
 shift IR case (power and IR pass) and the own checks, which all pass.
-[runs/signoff.csv](runs/signoff.csv) is the record that eco-17's func run
-wrote, and release-3's func run wrote the same file. `make release`
-(`signoff run --release`) ends SIGNOFF PASS, 30 checks passed, on both builds. The runs before it (eco-8
-to eco-16, release-1 and release-2) are in [runs/](runs/index.rst); bench
+[runs/signoff.csv](runs/signoff.csv) is the record that release-4's func run
+wrote (the same file as eco-17's and release-3's). `make release` (`signoff
+run --release`) ends SIGNOFF PASS, 30 checks passed. The runs before it
+(eco-8 to eco-17, release-1 to release-3) are in [runs/](runs/index.rst); bench
 figures are the same on every run since the RTL of 27e963c.
 
 ## RTL freeze
@@ -98,14 +95,16 @@ Closed: the specification and review table, the bit-exact reference model,
 the full RTL at 4 lanes, the self-checking testbench (11 runs, all passing,
 every control mutant caught), constraints per mode, synthesis to routing
 that repeats byte for byte from a clean checkout at a fixed thread count
-(release-2 and release-3 against route-22), the reset trees, a route stage
+(release-2, release-3 and release-4 against route-22), the reset trees, a route stage
 that keeps every clock route through its repairs, a change stage in two
 sessions that keeps routed wires, upsizes slow clock pads, buffers register
 clock pins behind long leaf wires, mends pins left over their electrical
 limits and mends antenna nets with diodes and larger gates, port buffers on
-every input, the hand-off views with their checks, and Release 1.0 with its
-open items. On eco-17 every check of the sign-off command passes in func and
-the shift IR case, and so does every own check on the final netlist.
+every input, the hand-off views with their checks, Release 1.0 with its
+open items, and Release 1.1, signed off: in release-4, one clean checkout of
+6f1ef76 built with nothing moved, every check of the sign-off command passes
+in func, in the shift IR case and under the release bars, and so does every
+own check on the final netlist and every hand-off check.
 
 Changed since release-2 (runs/eco-16.rst, runs/eco-17.rst,
 runs/reset-clear.rst):
@@ -134,36 +133,41 @@ runs/reset-clear.rst):
   (the bank then ignores them); it passes at +0.422 ns slow, and fails with
   `SELF_TEST=1` on release-2's layout.
 
-Open: none in `signoff/pending`. What is not yet done is the release run of
-one commit with nothing moved: release-3 passes every check and the release
-bars, but its checkout was fast-forwarded during the run and one of its steps
-was run by hand (above), so Release 1.1 is not named.
+Open: none; `signoff/pending` is empty.
 Weaknesses that stay: the reset clear-arc exclusion for `s_axil_rdata` rests on
 the RTL's read logic and a bench check, not on a proof over the netlist; why
 the second pass in one session lost those nets' wires was not traced inside
-the router; and the clock-leaf buffer adds about 0.05 ns to port skew (0.288
-against 0.242 ns, limit 0.5 ns).
+the router; the clock-leaf buffer adds about 0.05 ns to port skew (0.288
+against 0.242 ns, limit 0.5 ns); and the reset clear-arc check's bad-input
+run needs a routed layout with the miss (release-2's), so it is not part of
+`make self-tests`, which runs on the clock-tree database, where the check
+passes with and without its exclusions.
 
-## Release 1.0
+## Releases
+
+Release 1.1 is commit 6f1ef76, built by release-4 ([record](runs/release-4.rst)):
+signed off, SIGNOFF PASS in func and under the release bars, with every own
+check and hand-off check passing. Its hand-off views are release-4's.
 
 Release 1.0 is commit 3dc7349, built by release-2. It is not signed off: hold
 at the fast corner, four antenna nets, nine bank pins over their electrical
 limits, one clock pin's slew and the reset clear arcs were open in it, each
-with its figure and cause in [runs/release-2.rst](runs/release-2.rst), and its
-hand-off views were built from release-2's routed database. The flow has
-changed since (see Status): a clean checkout of 3dc7349 rebuilds Release 1.0,
-and a clean checkout of this commit builds eco-17's flow from synthesis.
+with its figure and cause in [runs/release-2.rst](runs/release-2.rst). A
+clean checkout of 3dc7349 rebuilds Release 1.0, and a clean checkout of
+6f1ef76 or of a later commit rebuilds Release 1.1.
 
 To rebuild: clone, make `build/` an empty folder, then run `make signoff
-NUM_THREADS=14` and `make release NUM_THREADS=14`. On 15 cores release-2 took
-16 minutes from synthesis to the clock tree, 1 hour 50 minutes to route,
-2 hours 52 minutes for the change stage and one hour for views, sign-off and
-the own checks (6 hours in all); `make release` takes about 16 minutes. The
-change stage's second session took about an hour in eco-16 and eco-17, niced
-beside another run. At 14 threads the databases repeat byte for byte:
-release-2's and release-3's `synth.v`, `5_place.odb`, `6_cts.odb` and
-`7_route.odb` are route-22's, and release-2's `8_eco.odb` is eco-13's, built
-in other checkouts. Repetition was compared at 14 threads only; the thread
+NUM_THREADS=14` and `make release NUM_THREADS=14`. On 15 cores, with no
+other run beside it, release-4 took 22 minutes from synthesis to the clock
+tree, 2 hours 15 minutes to route, 1 hour 50 minutes for the change stage (1
+hour 25 minutes and 25 minutes for its two sessions), 34 minutes for the GDS,
+the views and the func sign-off run, and 12 minutes for the shift IR case, the own
+checks and the hand-off checks; `make release`, started once the func run
+had ended, took 12 minutes beside them (5 hours 14 minutes in all). At 14 threads the databases repeat byte for byte:
+release-2's, release-3's and release-4's `synth.v`, `5_place.odb`,
+`6_cts.odb` and `7_route.odb` are route-22's, release-4's `8_eco.odb` is
+eco-17's and release-3's, and the hand-off views are release-3's (the GDS and
+SPEF apart from their dates), built in other checkouts. Repetition was compared at 14 threads only; the thread
 count is pinned because the parallel routers need not give the same result
 at another count.
 
