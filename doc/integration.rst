@@ -257,6 +257,9 @@ no further video header is accepted until BIST ends.
 Scan test
 ---------
 
+``rst_core_n`` and ``rst_reg_n`` are held high through shift and capture,
+and ATPG must constrain them so.
+
 Shift
 ^^^^^
 

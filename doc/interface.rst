@@ -311,8 +311,8 @@ Flow control
 ^^^^^^^^^^^^
 
 While no spoke is in progress at the video port, ``video_tready`` is high
-for any beat, except during a core reset and while memory BIST is pending or
-running. A header beat then starts a spoke without waiting for the window.
+for any beat, except during a core reset and up to the first ``clk_core``
+edge after its release, and while memory BIST is pending or running. A header beat then starts a spoke without waiting for the window.
 Inside a spoke, ``video_tready`` is high when a data beat can be accepted
 (the conditions are given under Credits in :doc:`specification`), whatever
 ``video_tuser`` is. At 4 lanes the port accepts at most one data beat every
@@ -324,7 +324,8 @@ read waits in the input register, and ``refill_tready`` stays low until the
 lock ends, so the first data beat of that spoke can wait. From the first data
 beat of a refill spoke onward, every beat of that spoke is accepted in the
 cycle in which it is presented. ``refill_tready`` is low during a core reset
-and while BIST runs. Keeping the ready signal registered avoids a path from
+and up to the first ``clk_core`` edge after its release, and while BIST
+runs. Keeping the ready signal registered avoids a path from
 ``refill_tdata`` to ``refill_tready`` at the port.
 
 The score and detection outputs hold their beat until it is taken, and they
@@ -429,10 +430,13 @@ The likelihood reset values are therefore:
      - ``LLR_7`` (0x05C)
      - 0x4C48_4440
 
-A spoke counts as completed in the cycle after its last data beat transfers
-at the video port. ``STATUS`` bit 16 is high from a header transfer while that spoke's
-window is incomplete, and bit 17 from the spoke's first read until it
-completes. Bit 18 is set by a header beat dropped inside a video or refill
+``STATUS`` bit 16 is high from a header transfer while that spoke's window
+is incomplete, and bit 17 from the spoke's first read request until it
+completes. Within two ``clk_core`` cycles after a header transfer, after its
+window completes and after its first read request, bits 16 and 17 may show
+either value. ``SPOKE_COUNT``, ``STATUS[11:0]`` and bit 17 change at the
+``clk_core`` edge after the one at which the spoke's last data beat
+transfers at the video port. Bit 18 is set by a header beat dropped inside a video or refill
 spoke, and is cleared only by a core reset. Reserved bits read as 0 and
 ignore writes.
 
@@ -444,7 +448,9 @@ Write strobes apply per byte, so a write with ``s_axil_wstrb`` = 0 changes
 nothing. The block has at most one write and one read outstanding. The write
 address and write data may arrive in either order or together, and a new
 address is accepted only after the previous response has transferred. The
-number of cycles to a response is not fixed.
+response is valid from the ``clk_reg`` edge after the one at which the
+address, and for a write also the data, has been accepted, except that a
+core-domain access waits for the core to leave reset.
 
 .. list-table::
    :header-rows: 1
@@ -482,8 +488,9 @@ Refill against window reads
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 From the cycle in which a video spoke starts until 3 cycles after its last
-read request, a refill header whose bank lies in that spoke's window is held
-(``refill_tready`` low) and is accepted afterwards. A refill header for any
+read request, a refill header whose bank lies in that spoke's window is
+taken into the refill input register and waits there, with
+``refill_tready`` low, until the lock ends. A refill header for any
 other bank is accepted. Until a spoke starts, refill may overwrite any bank,
 including one that a waiting spoke needs, and the waiting spoke then waits
 for that bank's new tag. Refill writes and window reads never address one
@@ -505,20 +512,28 @@ words before it releases the header.
 Memory BIST against traffic
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-A BIST request while a video spoke is in progress leaves BIST pending. No
-new video header is accepted, the spoke runs to its end and refill continues.
-BIST begins once the spoke has left the lanes, and a refill spoke that is
-then incomplete is abandoned. While BIST runs, ``video_tready`` and
-``refill_tready`` are low, and the score and detection FIFOs keep draining.
-At the end every bank tag is invalid, and both stream inputs drop beats up
-to their next header.
+BIST is pending from the first ``clk_core`` edge after the ``clk_reg`` edge
+at which the ``BIST_CTRL`` write takes effect. A header that transfers at
+that ``clk_core`` edge still starts its spoke, and BIST begins after it.
+While BIST is pending, no new video header is accepted, the spoke in
+progress runs to its end and refill continues. BIST begins, and
+``refill_tready`` falls, at the first ``clk_core`` edge after the pending
+spoke's last data beat transfers, or at the second after the request when no
+spoke is in progress. The banks are tested once the spoke has left the
+lanes, and a refill spoke that is incomplete when BIST begins is abandoned.
+While BIST runs, ``video_tready`` and ``refill_tready`` are low, and the
+score and detection FIFOs keep draining. 5,147 cycles after BIST begins,
+done is set, busy is cleared and both stream readies rise, at one
+``clk_core`` edge. Every bank tag is then invalid, and both stream inputs
+drop beats up to their next header.
 
 One register read and written in one cycle
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-A read returns the value that the register holds in the cycle in which its
-address is accepted. A write that takes effect at the same edge is not seen
-by that read.
+A read returns the value that the register holds just before the ``clk_reg``
+edge after the one at which its address is accepted, so a write that takes
+effect at the address edge is seen. For a core-domain register that is its
+value in the second of the two ``clk_core`` cycles after the address edge.
 
 Resets against each other and against transfers
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -537,7 +552,8 @@ running and takes the register defaults at its next header.
 
 Both resets may be asserted and released in either order. The outcome of
 each is the one above, and a header transferring while the register domain
-is in reset takes the defaults. A transfer made in the two cycles between the
+is in reset takes the defaults. A header that transfers at the ``clk_reg``
+edge at which the register reset net asserts takes the old values. A transfer made in the two cycles between the
 fall of a reset port and the assertion of its reset net is lost. The minimum
 reset lengths are given in :doc:`specification`.
 

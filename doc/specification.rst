@@ -363,7 +363,10 @@ A spoke takes 4096 / ``LANES`` cycles plus its fill. The fill runs from the
 header transfer to the transfer of the first data beat. It covers the warp
 (twelve iterations, gain compensation and at least bands 0 to 7 of da) and
 the two pre-reads, and it is at most 28 cycles when the window is already
-complete at the header transfer. The warp computes one band per cycle, while
+complete at the header transfer. While the outputs take their beats, the
+first data beat can be accepted at most 28 cycles after the later of the
+header transfer and the transfer of the refill beat that completes the
+window. The warp computes one band per cycle, while
 the reads advance by one band every eight beats, so once band 7 is ready the
 warp stays ahead of the reads for every dr.
 
@@ -375,9 +378,11 @@ window is complete and its pre-reads are issued, and the FIFOs have room for
 every beat in flight. The score FIFO holds 16 beats of 64 data bits and
 ``score_tlast``, in front of the output register, so at most 17 data beats
 can have been accepted whose score beats have not yet transferred. The
-detection FIFO holds 8 detections, and a beat is accepted only if the
-detection FIFO can take a detection from its band and from every band with a
-beat in flight. No score beat or detection is ever dropped under
+detection FIFO holds 8 detections in front of its output register. The last
+data beat of a band is accepted only if the FIFO and the output register can
+take a detection from its band and from every band whose last beat is in
+flight. The other beats of a band wait only for the score credits. No score
+beat or detection is ever dropped under
 backpressure.
 
 Per-spoke values
@@ -569,14 +574,18 @@ A write of ``BIST_CTRL`` with bit 0 set requests BIST, and a request while
 BIST is busy is ignored. A request sets busy and clears done and the fail
 bits. While BIST is pending, no new video header is accepted, the video
 spoke in progress runs to its end and refill continues as usual. BIST
-begins once that spoke's beats have left the lanes, with its last score beat
-in the score FIFO and its last detection in the detection FIFO. A refill
-spoke that is then incomplete is abandoned. The FIFOs keep draining to their
-ports while BIST runs, and ``video_tready`` and ``refill_tready`` are low.
+begins, and ``refill_tready`` falls, at the first ``clk_core`` edge after the
+pending spoke's last data beat transfers, or at the second after the request
+when no spoke is in progress. The banks are tested once that spoke's beats
+have left the lanes, with its last score beat in the score FIFO and its last
+detection in the detection FIFO. A refill spoke that is incomplete when BIST
+begins is abandoned. The FIFOs keep draining to their ports while BIST runs,
+and ``video_tready`` and ``refill_tready`` are low.
 
 ``A_BIST_EN`` changes only with the banks idle for one cycle before and one
-after, as the datasheet requires. At the end, done is set, busy is cleared,
-every bank tag is invalid, because March C- leaves zeros in every bank, and
+after, as the datasheet requires. 5,147 cycles after BIST begins, done is
+set, busy is cleared and both stream readies rise, at one ``clk_core`` edge.
+Every bank tag is then invalid, because March C- leaves zeros in every bank, and
 both stream inputs drop beats up to their next header.
 
 Resets
@@ -585,15 +594,15 @@ Resets
 ``rst_core_n`` resets the ``clk_core`` domain and ``rst_reg_n`` the
 ``clk_reg`` domain. Both are active low.
 
-In func and capture (``test_mode`` low), each port is sampled by a two-stage
+In func (``test_mode`` low) each port is sampled by a two-stage
 synchronizer in its own domain, and both assertion and release pass through
 it. The domain's reset net asserts on the second rising edge after the port
 falls and releases on the second rising edge after it rises, and it drives
 the asynchronous clear of every flop in the domain. A reset therefore
 changes a domain's flops only at that domain's clock edge, and paths from
 them into the other domain are ordinary timed paths. Reset-to-Q is timed
-into the other domain in func and capture. In ``test_mode`` the ports drive
-the reset nets directly.
+into the other domain in func. In shift and capture (``test_mode`` high) the
+ports drive the reset nets directly.
 
 .. list-table::
    :header-rows: 1
@@ -618,8 +627,8 @@ the reset nets directly.
 No port accepts a transfer while the logic behind it is in reset. A transfer
 made in the two cycles between the fall of a reset port and the assertion of
 its reset net is lost to the reset. After release, the ports of the domain
-behave as after power-up, and the first cycle after release may carry a
-transfer.
+behave as after power-up. The readies rise at the first edge after release,
+so the first transfer can be made at the second edge after release.
 
 ``rst_core_n`` must stay low for at least 4 ``clk_core`` cycles and
 ``rst_reg_n`` for at least 4 ``clk_reg`` cycles, with both clocks running.
