@@ -189,7 +189,7 @@ signoff: final
 	@failed=""; \
 	step() { echo "== $$1"; shift; "$$@" || failed="$$failed $$name"; }; \
 	name=signoff-func; step "$$name" signoff run signoff/tbd_integrator.toml -j $(NUM_THREADS) --record --out build/signoff/tbd_integrator-func; \
-	name=signoff-shift-ir; step "$$name" signoff run signoff/tbd_integrator.toml -j $(NUM_THREADS) -D power_case=shift -D power_workload=test=shift \
+	name=signoff-shift-ir; step "$$name" signoff run signoff/tbd_integrator.toml -j $(NUM_THREADS) -D power_case=shift -D power_workload=test=scan_load \
 	  --only power,ir --out build/signoff/tbd_integrator-shift; \
 	name=scan-shift; step "$$name" bash scripts/scan_shift_sim.sh $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/scan_chains.txt; \
 	name=four-state; step "$$name" bash scripts/four_state_sim.sh $(FLOW_BUILD)/final.odb; \

@@ -76,7 +76,8 @@
       "+test=axil",
       "+test=bist",
       "+test=shift",
-      "+test=powerup_refill"
+      "+test=powerup_refill",
+      "+test=scan_load"
     ],
     "defines": [
       "FUNCTIONAL"

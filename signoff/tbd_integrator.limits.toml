@@ -1,8 +1,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# twice the planned 31,000 cells
-cells = 62000
+# about 31,000 cells, as the requirements estimate
+cells = 31000
 
 [limits]
 # 2% of the supply at 1.25 times the workload's power; static drop scales linearly with load current

@@ -24,14 +24,19 @@ sdc = ["constraints/shift.sdc"]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
 
-# the shift IR case: -D power_case=shift -D power_workload=test=shift
+# the shift IR case: -D power_case=shift -D power_workload=test=scan_load
 [vars]
 power_case = "func"
 power_workload = "test=workload"
 
+# Each workload prints its window: the run workload from its first video data beat, once
+# the refill has primed the ring buffer, to its last; the run scan_load over its second
+# load of random bits into all sixteen chains, test_mode and scan_en high throughout.
 [power]
 workload = "$power_workload"
 mode = "$power_case"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
 
 # clocks, resets and test controls, and the interfaces outside their own modes
 [[timing.port]]

@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 build=build/tb
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-tests=${*:-workload backpressure late_refill directed reset_core reset_reg reset_both axil bist shift powerup_refill}
+tests=${*:-workload backpressure late_refill directed reset_core reset_reg reset_both axil bist shift powerup_refill scan_load}
 mkdir -p $build
 
 # the kit's cell models read their pins through delayed_* nets that only their

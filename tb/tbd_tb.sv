@@ -402,6 +402,9 @@ module tbd_tb;
   longint data_cycles [$];
   longint last_data_cycle;
   longint last_video_cycle;
+  // the first and last video data beats of a case, in ns: the power window of the workload
+  realtime first_data_ns;
+  realtime last_data_ns;
   longint min_data_interval;
   int config_done;
 
@@ -426,6 +429,9 @@ module tbd_tb;
           video_live = DATA_BEATS;
           last_data_cycle = -1;
         end else if (video_live > 0) begin
+          if (first_data_ns < 0.0)
+            first_data_ns = $realtime;
+          last_data_ns = $realtime;
           data_cycles.push_back(core_cycle);
           if (last_data_cycle >= 0 && core_cycle - last_data_cycle < min_data_interval)
             min_data_interval = core_cycle - last_data_cycle;
@@ -935,6 +941,8 @@ module tbd_tb;
     video_gap_percent = gap_percent;
     data_cycles.delete();
     last_data_cycle = -1;
+    first_data_ns = -1.0;
+    last_data_ns = -1.0;
     config_done = 0;
     config_epoch++;
     refill_index = 0;
@@ -1031,6 +1039,10 @@ module tbd_tb;
       $display("FIGURE lanes %0d", lanes);
       $display("FIGURE spoke_cycles %0.1f", spoke_cycles);
       $display("FIGURE latency_cycles %0d", max_latency);
+      // the sustained workload: from the first data beat, once the refill has primed the
+      // ring buffer, to the last
+      $display("FIGURE window_start_ns %0.3f", first_data_ns);
+      $display("FIGURE window_end_ns %0.3f", last_data_ns);
     end else begin
       fail("the workload did not finish, so it gives no figures");
     end
@@ -1758,6 +1770,62 @@ module tbd_tb;
     group_end("banks unchanged by a refill in capture");
   endtask
 
+  // Two loads of pseudo-random bits into every chain, all four groups shifting at 25 MHz
+  // from clk_test at 100 MHz with the functional clocks stopped low and both resets held
+  // high. The first load replaces the chains' reset values; the second, one full load of
+  // the longest chain (402 flops) and more, is the power window of the shift case.
+  localparam int LOAD_EDGES = 410;
+
+  task automatic test_scan_load();
+    int edge_index;
+    int group;
+    realtime window_start_ns;
+    realtime window_end_ns;
+    group_start();
+    @(negedge clk_reg);
+    functional_clocks_on = 1'b0;
+    @(negedge clk_core);
+    #20.0;
+    test_mode = 1'b1;
+    #20.0;
+    scan_en = 1'b1;
+    shift_first_rise = test_clock_rises + 1;
+    #20.0;
+    scan_phase_changes = 0;
+    scan_phase_gaps_wrong = 0;
+    scan_phase_edges_wrong = 0;
+    group_changes = '{default: 0};
+    group_changes_off = '{default: 0};
+    group_watch_on = 1'b1;
+    for (int load = 0; load < 2; load++) begin
+      if (load == 1)
+        window_start_ns = $realtime;
+      for (int rise = 0; rise < 4 * LOAD_EDGES; rise++) begin
+        // the group that takes the next rise gets new bits on its four chains, 5 ns ahead
+        edge_index = test_clock_rises + 1 - shift_first_rise;
+        group = edge_index % 4;
+        scan_in[4 * group +: 4] = 4'($urandom);
+        run_test_clock(1);
+      end
+    end
+    window_end_ns = $realtime;
+    #20.0;
+    group_watch_on = 1'b0;
+    $display("scan_phase changed %0d times in %0d clk_test cycles", scan_phase_changes, 8 * LOAD_EDGES);
+    if (scan_phase_changes != 2 * LOAD_EDGES || scan_phase_gaps_wrong != 0 || scan_phase_edges_wrong != 0)
+      fail($sformatf("scan_phase changed %0d times in %0d clk_test cycles, %0d times not four cycles after the last, %0d times off edges 1, 5, 9 and so on",
+                     scan_phase_changes, 8 * LOAD_EDGES, scan_phase_gaps_wrong, scan_phase_edges_wrong));
+    $display("score and AXI4-Lite outputs changed in shift %0d, %0d, %0d and %0d times for groups 0 to 3",
+             group_changes[0], group_changes[1], group_changes[2], group_changes[3]);
+    for (int group_index = 0; group_index < 4; group_index++)
+      if (group_changes_off[group_index] != 0)
+        fail($sformatf("outputs of group %0d changed %0d times off edges %0d, %0d, %0d and so on",
+                       group_index, group_changes_off[group_index], group_index + 1, group_index + 5, group_index + 9));
+    $display("FIGURE window_start_ns %0.3f", window_start_ns);
+    $display("FIGURE window_end_ns %0.3f", window_end_ns);
+    group_end("two scan loads of random bits, four groups staggered");
+  endtask
+
   task automatic test_powerup_refill();
     logic [31:0] data;
     logic [1:0] response;
@@ -1942,6 +2010,12 @@ module tbd_tb;
       "powerup_refill": begin
         watchdog_cycles = 60000;
         test_powerup_refill();
+      end
+      // the functional clocks stop, so the watchdog, which counts clk_core cycles, cannot
+      // end this run; its loops are of fixed length
+      "scan_load": begin
+        watchdog_cycles = 1000;
+        test_scan_load();
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
