@@ -776,6 +776,15 @@ sustained run, after the ring buffer is primed. ``latency_cycles`` is the
 largest number of cycles from a data beat's transfer to the transfer of its
 score beat while ``score_tready`` is high.
 
+Each power case's activity is taken over a window that its run prints as
+``FIGURE window_start_ns`` and ``FIGURE window_end_ns``. The workload run's
+window runs from its first video data beat, once the refill has primed the
+ring buffer, to its last. The run scan_load holds ``test_mode`` and
+``scan_en`` high, stops ``clk_core`` and ``clk_reg`` low and runs
+``clk_test`` at 100 MHz, and shifts random bits into all sixteen chains for
+two loads of 410 edges a group; its window is the second load, which is
+longer than one load of the longest chain.
+
 References
 ----------
 
