@@ -652,3 +652,4 @@ Records
    eco-17
    release-3
    release-4
+   scan-load
