@@ -91,9 +91,15 @@ each case, counted from the chip's supply to the cells. The block's drop
 from its taps and the chip's drop to the taps add, so the chip's share is
 what the block leaves. The block's sign-off measures its drop with
 ideal supplies at the taps, at the case's own power, against 1.6%, which is
-2% at 1.25 times power. The figures below are release-4's, from the sign-off runs
-in both cases, scaled linearly to 1.25 times power. The drop maps are in the
-hand-off views.
+2% at 1.25 times power. The func case takes its activity from the testbench's
+sustained workload, from the first video data beat, once the refill has
+primed the ring buffer, to the last. The shift case takes it from a second
+load of random bits into all sixteen chains, with ``test_mode`` and
+``scan_en`` high, ``clk_test`` at 100 MHz and all four groups shifting at
+25 MHz, 410 edges a group. The figures below are run ir-1's, on the route
+stage's database before the change stage (an estimate for the final
+database, whose cells the change stage adds), scaled linearly to 1.25 times
+power.
 
 .. list-table::
    :header-rows: 1
@@ -106,37 +112,39 @@ hand-off views.
      - at 1.25 x power
      - left for the chip at 1.25 x power
    * - func
-     - 86.89 mW
+     - 99.31 mW
      - VDD
-     - 12.8 mV (1.066%)
-     - 1.332%
-     - 8.0 mV (0.668%)
+     - 13.8 mV (1.154%)
+     - 1.443%
+     - 6.7 mV (0.557%)
    * - func
-     - 86.89 mW
+     - 99.31 mW
      - VSS
-     - 12.1 mV (1.012%)
-     - 1.264%
-     - 8.8 mV (0.736%)
+     - 12.8 mV (1.063%)
+     - 1.329%
+     - 8.1 mV (0.671%)
    * - shift
-     - 66.37 mW
+     - 34.52 mW
      - VDD
-     - 10.8 mV (0.903%)
-     - 1.129%
-     - 10.5 mV (0.871%)
+     - 5.4 mV (0.446%)
+     - 0.558%
+     - 17.3 mV (1.442%)
    * - shift
-     - 66.37 mW
+     - 34.52 mW
      - VSS
-     - 11.1 mV (0.927%)
-     - 1.159%
-     - 10.1 mV (0.841%)
+     - 4.9 mV (0.406%)
+     - 0.508%
+     - 17.9 mV (1.492%)
 
-The func case runs the testbench's sustained workload, and the shift case
-runs all four groups shifting at 25 MHz. The largest ``VDD`` drop in both
-cases lies at the east edge beside pair 1's upper bank (2,870.9 um,
-1,648.6 um), and the largest ``VSS`` drop at the east column's bank of
-pair 5 (2,890.0 um, 699.7 um), both far from the taps. In func the rails
-carry 72 mA each, about 12 mA a tap (estimate, the power divided evenly over
-the six taps).
+The largest ``VDD`` drop in both cases lies at the east edge beside pair 1's
+upper bank (2,870.9 um, 1,648.6 um), and the largest ``VSS`` drop at the
+east column's bank of pair 5 (2,890.0 um, 699.7 um), both far from the taps.
+In func the rails carry about 83 mA each, about 14 mA a tap (estimate, the
+power divided evenly over the six taps). The hand-off IR reports and drop
+maps come from ``make signoff``'s runs of both cases on the final database;
+release-4's were made with the earlier workloads, the whole run
+``workload`` (86.89 mW) and the whole run ``shift``, which was mostly
+functional traffic (66.37 mW).
 
 Clocks
 ------

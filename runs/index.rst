@@ -614,6 +614,15 @@ Area is standard-cell area without the banks.
      - 21
      - 0
      - 870,803
+   * - ir-1
+     - as place-18
+     - make final at 14 threads from a clean clone of ed27ac9, up to the route stage (release-4's databases byte for byte); power and IR of both cases over the new windows on the route stage's database: func 99.31 mW, VDD 1.154%; shift (scan_load) 34.52 mW, VDD 0.446%; the change stage had not ended
+     - n/a
+     - n/a
+     - n/a
+     - 21
+     - 0
+     - 870,803
 
 Records
 -------
@@ -653,3 +662,4 @@ Records
    release-3
    release-4
    scan-load
+   ir-1

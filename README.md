@@ -27,29 +27,50 @@ Its func sign-off ends **SIGNOFF PASS** (29 checks passed; frozen, rebuilt,
 levels, faults and record not applicable), its release run ends **SIGNOFF
 PASS** under the release bars (30 passed), the shift IR case and every own
 check pass, `make signoff` ends with "sign-off steps all passed", and
-`signoff/pending` is empty. The block is signed off at its targets.
+`signoff/pending` is empty. Release 1.1 is signed off at its targets as the
+sign-off configuration then stood, whose shift IR case measured functional
+traffic (below).
 [runs/signoff.csv](runs/signoff.csv) is the record that release-4's func run
-wrote. The commits after 6f1ef76 change records and documents only.
+wrote.
 
 Its databases repeat earlier runs byte for byte: the netlist and the placed,
 tree and routed databases are route-22's (and release-2's and release-3's),
 the first pass of the change stage release-2's, and the changed database
 eco-17's and release-3's ([record](runs/eco-17.rst)).
 
+Since 6f1ef76 the sign-off configuration has changed, and the flow, RTL and
+constraints have not. The limits file is the locked one, whose cell bar is
+46,500 (1.5 x 31,000) where it was 93,000. Both IR cases now take their
+activity over a window: the func case from the first video data beat, once the
+refill has primed the ring buffer, to the last, and the shift case from a
+second load of random bits into all sixteen chains, with all four groups
+shifting at 25 MHz from `clk_test` at 100 MHz (the bench's twelfth run,
+`scan_load`). Release-4's shift figure of 66.37 mW was the whole run `shift`,
+mostly functional traffic, and not the shift power. Run ir-1
+([record](runs/ir-1.rst)) measured both cases with the sign-off command on the
+route stage's database, which is release-4's byte for byte: func 99.31 mW,
+VDD 1.154%; shift 34.52 mW, VDD 0.446%; both within 1.6%. These are estimates for
+the final database, because the change stage's cells are not in them. The
+func sign-off with `--record` and the release run of the current commit have
+not been run, so the current commit is not signed off, and
+`runs/signoff.csv` still holds release-4's figures.
+
 Release 1.0 is commit 3dc7349, built by release-2 ([record](runs/release-2.rst)):
 not signed off (SIGNOFF OPEN in func, SIGNOFF FAIL under the release bars), with
 hold at the fast corner, four antenna nets, nine bank pins over their electrical
 limits, one clock pin's slew and the reset clear arcs open. The figures of
-[doc/integration.rst](doc/integration.rst) are release-4's, from its hand-off views.
+[doc/integration.rst](doc/integration.rst) are release-4's, from its hand-off views,
+except the IR table, which is ir-1's.
 
-Each row gives release-4's figure, and release-2's (Release 1.0) where it differs.
+Each row gives the figure of the run that its last column names, and release-2's
+(Release 1.0) where it differs.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | lanes | 4 to 8 | 4 | release-4, bench workload |
 | spoke cycles over 4096/lanes | at most 32 | 23 (1,047 cycles a spoke) | release-4, bench workload |
 | video beat to score beat | at most 11 cycles | 11 | release-4, bench workload |
-| cells | about 35,500 (first estimate 31,000) | 35,717 counted by the sign-off command, the 16 banks included; 870,803 um² of placed cells (release-2: 870,772) | release-4 |
+| cells | about 31,000 (sign-off bar 46,500) | 35,707 by the sign-off command's size check, buffers and ties aside (35,717 synthesized cells, the 16 banks included); 870,803 um² of placed cells (release-2: 870,772) | ir-1 (synthesis, release-4's netlist) |
 | core outline | (cell area + 2.40 mm2) / 0.53 at 1.5:1 | 2,897.3 x 1,931.6 um (die 2,917.4 x 1,954.3 um), 58.5% utilization | release-4 |
 | setup at the slow corner, placed | WNS no worse than -0.43 ns | +0.028 ns (ideal clocks, fitted wire parasitics) | release-2, whose placed database release-4 repeats byte for byte |
 | setup and hold after the clock tree | no negative slack | setup +0.018 ns slow, hold +0.023 ns fast (placement parasitics) | release-2, whose tree database release-4 repeats byte for byte |
@@ -62,7 +83,7 @@ Each row gives release-4's figure, and release-2's (Release 1.0) where it differ
 | hold, recovery and removal, all modes, routed | no negative slack | pass in every mode at both corners: hold +0.121 ns fast, +0.365 ns slow; recovery and removal pass (release-2: hold -0.086 ns fast in func, 134 endpoints) | release-4 |
 | slew and capacitance | within the Liberty limits | pass in every mode (release-2: 8 slew and 1 capacitance pins over) | release-4 |
 | clock-pin slew and port skew | at most 150 ps (typical), 0.5 ns | worst 120.5 ps; port skew 0.288 ns (release-2: 318.4 ps at `registers.s_axil_rdata[0]`, 0.242 ns) | release-4 |
-| static IR drop, func and shift at 1.25 x power | 2% per rail (sign-off: 1.6% at the workload's power) | func (86.89 mW): VDD 1.066%, VSS 1.012%; shift (66.37 mW): VDD 0.903%, VSS 0.927% (1.332%, 1.264%, 1.129% and 1.159% at 1.25 x, from the hand-off IR reports) | release-4 |
+| static IR drop, func and shift at 1.25 x power | 2% per rail (sign-off: 1.6% at the case's power) | estimate on the route stage's database: func over the sustained window (99.31 mW): VDD 1.154%, VSS 1.063%; shift over a scan load of random bits (34.52 mW): VDD 0.446%, VSS 0.406%; at 1.25 x: 1.443%, 1.329%, 0.558% and 0.508% (release-4, final database, whole runs: func 86.89 mW, VDD 1.066%; the earlier shift case 66.37 mW measured functional traffic) | ir-1 |
 | own checks on the final netlist | pass | scan shift (65 checks), four-state reset (24), BIST with a faulty bank (38), shift edges (smallest gap 8.837 ns slow), the tree match (register tree +0.072 ns slow, -0.045 ns fast against the core trees, limit 0.150 ns) and the reset clear arcs (+0.422 ns slow from the core reset to `s_axil_rdata`, with the clear arcs that cannot change a capture left out, [record](runs/reset-clear.rst)) pass; hand-off checks (abstract, chains, timing models at three corners) pass (release-2: the reset clear arcs failed, -1.214 and -1.374 ns, with no arc left out) | release-4 |
 | control mutants caught | at least 14 of 20 | 20 of 20; of the full draw "30 of 30 caught (1 others proved equivalent, 1 set aside)" in the command's words (eco-17's niced run: 29 of 30, leaving mutant 27, a constant's bit 0 inverted in the window check of `spoke_ctrl.sv`, unproved); `tests/formal/window_mutant.sh` proves that mutant changes no output | release-4, eco-17, eco-12 |
 
@@ -92,7 +113,7 @@ utilization, is a core of 2,897.28 x 1,931.58 um (5.596 mm²) in a die of
 ## Status
 
 Closed: the specification and review table, the bit-exact reference model,
-the full RTL at 4 lanes, the self-checking testbench (11 runs, all passing,
+the full RTL at 4 lanes, the self-checking testbench (12 runs, all passing,
 every control mutant caught), constraints per mode, synthesis to routing
 that repeats byte for byte from a clean checkout at a fixed thread count
 (release-2, release-3 and release-4 against route-22), the reset trees, a route stage
@@ -133,7 +154,12 @@ runs/reset-clear.rst):
   (the bank then ignores them); it passes at +0.422 ns slow, and fails with
   `SELF_TEST=1` on release-2's layout.
 
-Open: none; `signoff/pending` is empty.
+Open: `signoff/pending` is empty, and no check is known to fail, but the
+current commit is not signed off: its func sign-off with `--record` and its
+release run were not made, and the IR figures of the new windows are the
+route stage's database's ([runs/ir-1.rst](runs/ir-1.rst)), not the final
+database's. `make release` compares its figures with `runs/signoff.csv`, which
+a func run with `--record` on the current commit has to write first.
 Weaknesses that stay: the reset clear-arc exclusion for `s_axil_rdata` rests on
 the RTL's read logic and a bench check, not on a proof over the netlist; why
 the second pass in one session lost those nets' wires was not traced inside
@@ -147,7 +173,10 @@ passes with and without its exclusions.
 
 Release 1.1 is commit 6f1ef76, built by release-4 ([record](runs/release-4.rst)):
 signed off, SIGNOFF PASS in func and under the release bars, with every own
-check and hand-off check passing. Its hand-off views are release-4's.
+check and hand-off check passing. Its hand-off views are release-4's. Its
+shift IR case measured the whole bench run `shift`, which is mostly
+functional traffic, so its shift figure (66.37 mW) is not the shift power;
+ir-1 measured the shift load on the same layout at 34.52 mW.
 
 Release 1.0 is commit 3dc7349, built by release-2. It is not signed off: hold
 at the fast corner, four antenna nets, nine bank pins over their electrical
@@ -200,7 +229,7 @@ and the IHP SG13G2 PDK under `$PDK_ROOT`.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model self-test, `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset simulation, the window-check mutant's equivalence proof, the flow through global placement, `signoff run --early` on the placed database and the floorplan and scan target check |
-| `make bench` | the eleven testbench runs in Verilator |
+| `make bench` | the twelve testbench runs in Verilator |
 | `make unit-tests` | unit tests of the ring buffer, lanes, peak detection and BIST |
 | `make place` | synthesis, floorplan, scan replacement, grid and placement |
 | `make final` | placement, clock tree, routing (`ROUTE_STOP=groute` stops it before detailed routing), the change stage `flow/eco.tcl` on the routed database (left out with `ECO=0`), GDS and the hand-off views |
