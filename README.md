@@ -167,7 +167,12 @@ the router; the clock-leaf buffer adds about 0.05 ns to port skew (0.288
 against 0.242 ns, limit 0.5 ns); and the reset clear-arc check's bad-input
 run needs a routed layout with the miss (release-2's), so it is not part of
 `make self-tests`, which runs on the clock-tree database, where the check
-passes with and without its exclusions.
+passes with and without its exclusions. The bench run `scan_load` judges the
+port outputs' group edges only on a netlist, since the RTL's port registers
+hold in it, and it checks no chain data: the shift power counts the
+activity that random bits give, and `scripts/scan_shift_sim.sh` checks the
+chains. The sign-off command counts power without cell delays, so glitch
+power is in neither case.
 
 ## Releases
 
