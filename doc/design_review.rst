@@ -174,22 +174,20 @@ Second review
      - bench run reset_both; ``scripts/reset_clear_timing.tcl`` with clear
        arcs timed on the final layout (``make signoff``)
 
-Status on the release
----------------------
+Status on the last sign-off
+---------------------------
 
-Each finding's covering test or run, as it stands on release-4, the run of
-Release 1.1 (``make signoff NUM_THREADS=14`` from a clean checkout of commit
-6f1ef76, then ``make release``, runs/release-4.rst), and on the test command
-``make ci`` of the same commit. A finding whose covering check fails there
-stays open. Where the status on release-2, the run of Release 1.0 (commit
-3dc7349), differed, the last column gives it too.
+Each finding's covering test or run, as it stands on release-5 (``make signoff
+NUM_THREADS=14`` from a clean checkout of commit b61a89f, runs/release-5.rst),
+and on the test command ``make ci`` of the same commit. A finding whose covering check fails there
+stays open.
 
 .. list-table::
    :header-rows: 1
    :widths: 10 60 30
 
    * - id
-     - covering test or run on the release
+     - covering test or run on release-5
      - status
    * - O1, O2, O5, S1
      - bench runs directed (cases band_edge, config_switch, range_ends,
@@ -219,7 +217,7 @@ stays open. Where the status on release-2, the run of Release 1.0 (commit
      - hold in func and capture on the routed database, and the shift-edge
        separation script
      - pass (hold +0.121 ns fast in every mode, smallest shift-edge gap
-       8.837 ns); on release-2 hold missed in func at the fast corner
+       8.837 ns)
    * - B1
      - setup in func on the routed database, which times the
        read-register to lane-input path
@@ -243,5 +241,4 @@ stays open. Where the status on release-2, the run of Release 1.0 (commit
      - pass (the check of d35c0f9, which leaves out the clear arcs that
        cannot change a capture, with its reasons in runs/reset-clear.rst:
        core reset to ``s_axil_rdata`` +0.422 ns slow), bench runs
-       reset_both and axil pass; on release-2 the reset clear arcs missed
-       at the slow corner, with no arc left out
+       reset_both and axil pass

@@ -5,10 +5,10 @@ The chip places ``tbd_integrator`` with its long edge facing the memory
 subsystem, connects the four streams on the north edge in the neighbor's pin
 order, and brings AXI4-Lite, clocks, resets and test control to the west
 edge. The notes below give what the chip must guarantee for the block to
-work and to meet its sign-off. Measured figures are from run release-4, the
-run of Release 1.1: a clean checkout of commit 6f1ef76 built from synthesis
-to GDS and views by one ``make signoff NUM_THREADS=14``, and from the
-hand-off checks that the same command ran on its views.
+work and to meet its sign-off. Measured figures are from run release-5: a
+clean checkout of commit b61a89f built to GDS and views by ``make signoff
+NUM_THREADS=14``, and from the hand-off checks that the same
+command ran on its views.
 
 Outline and pins
 ----------------
@@ -96,10 +96,9 @@ sustained workload, from the first video data beat, once the refill has
 primed the ring buffer, to the last. The shift case takes it from a second
 load of random bits into all sixteen chains, with ``test_mode`` and
 ``scan_en`` high, ``clk_test`` at 100 MHz and all four groups shifting at
-25 MHz, 410 edges a group. The figures below are run ir-1's, on the route
-stage's database before the change stage (an estimate for the final
-database, whose cells the change stage adds), scaled linearly to 1.25 times
-power.
+25 MHz, 410 edges a group. The figures below are release-5's, from the
+sign-off command on the final database, with the drop at 1.25 times power
+scaled linearly from the case's own.
 
 .. list-table::
    :header-rows: 1
@@ -112,39 +111,36 @@ power.
      - at 1.25 x power
      - left for the chip at 1.25 x power
    * - func
-     - 99.31 mW
+     - 100.16 mW
      - VDD
      - 13.8 mV (1.154%)
      - 1.443%
      - 6.7 mV (0.557%)
    * - func
-     - 99.31 mW
+     - 100.16 mW
      - VSS
-     - 12.8 mV (1.063%)
-     - 1.329%
-     - 8.1 mV (0.671%)
+     - 12.8 mV (1.067%)
+     - 1.333%
+     - 8.0 mV (0.667%)
    * - shift
-     - 34.52 mW
+     - 34.88 mW
      - VDD
-     - 5.4 mV (0.446%)
-     - 0.558%
-     - 17.3 mV (1.442%)
+     - 5.3 mV (0.444%)
+     - 0.556%
+     - 17.3 mV (1.444%)
    * - shift
-     - 34.52 mW
+     - 34.88 mW
      - VSS
-     - 4.9 mV (0.406%)
-     - 0.508%
-     - 17.9 mV (1.492%)
+     - 4.9 mV (0.407%)
+     - 0.509%
+     - 17.9 mV (1.491%)
 
 The largest ``VDD`` drop in both cases lies at the east edge beside pair 1's
 upper bank (2,870.9 um, 1,648.6 um), and the largest ``VSS`` drop at the
 east column's bank of pair 5 (2,890.0 um, 699.7 um), both far from the taps.
 In func the rails carry about 83 mA each, about 14 mA a tap (estimate, the
 power divided evenly over the six taps). The hand-off IR reports and drop
-maps come from ``make signoff``'s runs of both cases on the final database;
-release-4's were made with the earlier workloads, the whole run
-``workload`` (86.89 mW) and the whole run ``shift``, which was mostly
-functional traffic (66.37 mW).
+maps come from ``make signoff``'s runs of both cases on the final database.
 
 Clocks
 ------
@@ -165,7 +161,7 @@ The port budgets of the block's SDCs count from the mean clock arrival at
 the block's port registers, so the chip's tree must bring the neighbor's
 clock edge to where the block's registers see theirs. The timing models give
 the block's insertion delay from each clock pin as clock tree path arcs,
-whose shortest and longest values in release-4's models, over rising and
+whose shortest and longest values in release-5's models, over rising and
 falling edges, are these.
 
 .. list-table::
@@ -190,7 +186,7 @@ root mux. At the slow corner the banks' clock pins are reached at 2.57 to
 2.78 ns (mean 2.65 ns), the 6,007 flops of the four core trees at a mean of
 5.19 ns and the register tree's 370 sinks at 5.27 ns, from the clock ports
 without derates (``scripts/clock_trees.tcl`` in ``make signoff``,
-release-4).
+release-5).
 
 Resets
 ------
@@ -371,7 +367,7 @@ signoff`` has run both sign-off cases.
 
 The late model gives each clock-to-output arc the latest arrival, so a chip
 that reads it alone takes output hold from the late path, up to 2.95 ns too
-late at the slow corner (``video_tready``, release-4, the smallest table
+late at the slow corner (``video_tready``, release-5, the smallest table
 values of the two models). The early model corrects
 that. Both models must be timed with propagated clocks. With ideal clocks
 OpenSTA adds the clock tree path arcs to check arcs that already hold the
@@ -400,7 +396,7 @@ deliberately altered copy and failed there.
    * - check
      - covers
      - does not cover
-     - release-4
+     - release-5
    * - ``scripts/check_liberty.sh``
      - at each corner, the worst setup and hold slack at every port, from an
        OpenROAD session on the routed netlist with the corner's SPEF against
@@ -443,5 +439,5 @@ covers the taps with the TopMetal1 obstruction and stops its obstructions
 swapped. The chain check failed on a listing with two flops swapped and on a
 netlist with the lockup latch's input cut.
 
-The GDS itself is checked by sign-off. In release-4 the sign-off DRC and LVS
+The GDS itself is checked by sign-off. In release-5 the sign-off DRC and LVS
 of this GDS pass.
