@@ -8,7 +8,8 @@ edge. The notes below give what the chip must guarantee for the block to
 work and to meet its sign-off. Measured figures are from run release-5: a
 clean checkout of commit b61a89f built to GDS and views by ``make signoff
 NUM_THREADS=14``, and from the hand-off checks that the same
-command ran on its views.
+command ran on its views. That build passed sign-off in func and under the
+release bars, and is Release 1.2.
 
 Outline and pins
 ----------------

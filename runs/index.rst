@@ -625,7 +625,7 @@ Area is standard-cell area without the banks.
      - 870,803
    * - release-5
      - as place-18
-     - make signoff at 14 threads from a clean clone of b61a89f, the stages up to routing taken over from ir-1 by their content stamps: every database release-4's byte for byte; func SIGNOFF PASS; power and IR on the final database: func 100.16 mW, VDD 1.154% (1.443% at 1.25 x); shift (scan_load) 34.88 mW, VDD 0.444% (0.556%); the release run had not ended at the commit
+     - make signoff at 14 threads from a clean clone of b61a89f, the stages up to routing taken over from ir-1 by their content stamps: every database release-4's byte for byte; func SIGNOFF PASS; power and IR on the final database: func 100.16 mW, VDD 1.154% (1.443% at 1.25 x); shift (scan_load) 34.88 mW, VDD 0.444% (0.556%); make release SIGNOFF PASS under the release bars: Release 1.2
      - +0.142
      - 0.0
      - +0.121 (fast)

@@ -107,16 +107,26 @@ ended at 09:20 with "sign-off steps all passed".
 The release bars
 ----------------
 
-``make release NUM_THREADS=14`` (``signoff run --release``) was started at 08:54:
-by 09:20, when this record was written, 26 of its checks had passed and none had failed, and
-its remaining checks, DRC, LVS and the record check among them, were still running. The DRC of the func run took 68
-minutes, so the release run could not end before the commit that carries this record
-was made. It has no verdict here, and the current commit is not released.
+``make release NUM_THREADS=14`` (``signoff run --release``) ran from 08:54:29 to
+09:22:03, beside the last steps of ``make signoff``, on the same build and with the
+``runs/signoff.csv`` that the func run had written: **SIGNOFF PASS** under the release
+bars, 30 checks passed (the record check among them, 21 of 21 figures within their
+bounds); frozen, rebuilt, levels and faults not applicable; nothing left unrun. Every
+figure that it reports other than the RTL simulation's run time equals the func run's, power and IR included (100.16 mW; VDD
+1.154%, VSS 1.067%). Its DRC took 1,651 s and its LVS 1,607 s, both clean. Its DRC notes
+say that the kit's extra rules were not run, for a release of over 10,000 cells, and that
+density was not checked. The mutants check drew the same set as the func run, with the
+same survivor (mutant 27).
+
+The release report hashes 31 inputs: the RTL, the three mode constraints, the bench,
+``design.json``, the netlist, ``final.odb`` (sha256 e3827a35bd47a615...) and
+``final.gds`` (4a4ff75613e80cc7...). The checked-in files among them are unchanged from
+03a3600 to the commit that carries this text. This build is Release 1.2.
 
 What this run is
 ----------------
 
-One ``make signoff`` at 14 threads from a clean checkout of b61a89f, of which the
+One ``make signoff`` and one ``make release`` at 14 threads from a clean checkout of b61a89f, of which the
 stages from synthesis to routing were run in another clean
 checkout with the same flow files and taken over by their content stamps. Every
 database is release-4's byte for byte, so every figure that does not rest on the

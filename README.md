@@ -24,8 +24,10 @@ The figures are from run release-5 ([record](runs/release-5.rst)), `make
 signoff NUM_THREADS=14` in a clean checkout of **commit b61a89f**. This commit differs from b61a89f only in the README,
 `doc/` and `runs/`, the record `runs/signoff.csv` among them. Its func sign-off ends **SIGNOFF PASS**
 (29 checks passed; frozen, rebuilt, levels, faults and record not applicable), the shift IR case and every own check pass, and
-`signoff/pending` is empty. Its release run under the release bars had not
-ended when this commit was made (see Status). [runs/signoff.csv](runs/signoff.csv) is the
+`signoff/pending` is empty. Its release run (`make release`, every check
+again under the release bars, on the same build) ends **SIGNOFF PASS** as
+well, with 30 checks passed, the record check among them; this build is
+Release 1.2. [runs/signoff.csv](runs/signoff.csv) is the
 record that release-5's func run wrote. Every database is release-4's byte for
 byte; the power and IR figures are new, from the current workloads on the
 final database.
@@ -82,9 +84,19 @@ that repeats byte for byte from a clean checkout at a fixed thread count,
 the reset trees, a route stage that keeps every clock route through its
 repairs, a change stage in two sessions that keeps routed wires, port
 buffers on every input, the hand-off views with their checks, and both IR
-cases over their windows on the final database. The current commit's func sign-off passes: in release-5 every check of the sign-off command passes in func and in the shift IR case, and so does every own check on the final netlist and every hand-off check.
+cases over their windows on the final database. The current commit is
+signed off and released: in release-5 every check of the sign-off command
+passes in func, under the release bars and in the shift IR case, and so
+does every own check on the final netlist and every hand-off check.
 
-Open: the current commit's release run (`make release`, every check again under the release bars) was started at 08:54 UTC and had not ended when this commit was made, so the current commit is signed off in func but has no release; Release 1.1 stays the latest release. The release run's DRC alone takes about 50 minutes on this machine. `signoff/pending` is empty, and no check is known to fail. The weaknesses below stay.
+Open: nothing. `signoff/pending` is empty, and no check is known to fail.
+The weaknesses below stay.
+
+Not checked: by the sign-off command's own notes, its DRC ran the kit's
+590 main KLayout rules but not the kit's extra rules, which it leaves out
+for a design of over 10,000 cells, and it did not check density; the GDS
+holds filler cells and no metal fill. The banks are checked at their edges
+only, as black boxes.
 
 Weaknesses that stay:
 - The reset clear-arc check leaves out, for setup only, the core registers'
@@ -117,7 +129,13 @@ was run at commit 8169c2e. Neither has been run since.
 
 ## Releases
 
-The current commit has no release: its release run had not ended when this commit was made (Open, above).
+Release 1.2 is the build of release-5 ([record](runs/release-5.rst)):
+the design files of commit b61a89f with the record `runs/signoff.csv` that
+its func run wrote, first committed in 03a3600. SIGNOFF PASS in func and
+under the release bars, its func IR case on the functional window and its
+shift IR case on a scan load. Of the 31 inputs whose hashes the release report
+lists, the RTL, constraints, bench and `design.json` are this commit's
+files unchanged, and the netlist, database and GDS are release-5's build.
 
 Release 1.1 is commit 6f1ef76, built by release-4
 ([record](runs/release-4.rst)): SIGNOFF PASS in func and under the release
