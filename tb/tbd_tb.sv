@@ -1048,10 +1048,28 @@ module tbd_tb;
     end
   endtask
 
+  // a detection stall lasts until the credits have stopped the video port for 400 cycles, by
+  // which time the detection FIFO is full, and the backlog is counted as it drains
+  task automatic detection_stall(output int backlog);
+    longint stall_start;
+    stall_start = core_cycle;
+    det_stall_until = core_cycle + 30000;
+    while (core_cycle - stall_start < 1500 || (core_cycle - last_video_cycle < 400 && core_cycle - stall_start < 20000))
+      @(posedge clk_core);
+    det_stall_until = core_cycle + 1;
+    backlog = 0;
+    repeat (16) begin
+      @(posedge clk_core);
+      if (det_tvalid && det_tready)
+        backlog++;
+      else if (backlog > 0)
+        break;
+    end
+  endtask
+
   task automatic test_backpressure();
     int backlog;
     int backlog_most;
-    longint stall_start;
     group_start();
     start_case("workload", 15, 65);
     // a stray header inside a video spoke and inside a refill spoke, both to be dropped
@@ -1065,24 +1083,10 @@ module tbd_tb;
           score_stall_until = core_cycle + $urandom_range(20, 120);
         end
       end
-      // a detection stall lasts until the credits have stopped the video port for 400 cycles, by
-      // which time the detection FIFO is full, and the backlog is counted as it drains
       begin
         while (checking) begin
           cycles($urandom_range(1000, 3000));
-          stall_start = core_cycle;
-          det_stall_until = core_cycle + 30000;
-          while (core_cycle - stall_start < 1500 || (core_cycle - last_video_cycle < 400 && core_cycle - stall_start < 20000))
-            @(posedge clk_core);
-          det_stall_until = core_cycle + 1;
-          backlog = 0;
-          repeat (16) begin
-            @(posedge clk_core);
-            if (det_tvalid && det_tready)
-              backlog++;
-            else if (backlog > 0)
-              break;
-          end
+          detection_stall(backlog);
           if (backlog > backlog_most)
             backlog_most = backlog;
         end
@@ -1150,6 +1154,7 @@ module tbd_tb;
 
   task automatic test_reset_core();
     int reset_spoke;
+    int backlog;
     group_start();
     start_case("workload");
     // first reset while a refill spoke is half written
@@ -1171,10 +1176,23 @@ module tbd_tb;
     core_reset_resume(reset_spoke + 1, 4);
     score_end = (reset_spoke + 3) * DATA_BEATS;
     det_end = det_first[reset_spoke + 3];
+
+    // The reset came while bands of the spoke were in flight. The detection credits start
+    // again from none reserved, so a detection stall fills the detection FIFO and its
+    // output register, all nine places, before the video port stops. The stall begins once
+    // data beats of the resumed spoke flow, after the refill has primed its window.
+    while (!(video_live > 0 && video_live < DATA_BEATS - 8))
+      @(posedge clk_core);
+    detection_stall(backlog);
+    $display("after the core reset, %0d detections left back to back after a detection stall (video beat %0d of %0d, cycle %0d)",
+             backlog, video_index, video_stop, core_cycle);
+    if (backlog < 9)
+      fail($sformatf("after the core reset the detection FIFO and its output register held %0d detections, not 9, when the credits stopped the video port",
+                     backlog));
     wait_outputs(30000);
     check_count(2);
     stop_traffic();
-    group_end("core reset at a data beat, resume after the dropped beats");
+    group_end("core reset at a data beat, resume after the dropped beats, full detection FIFO after a stall");
   endtask
 
   task automatic test_reset_reg();
@@ -1539,6 +1557,8 @@ module tbd_tb;
     longint ready_seen;
     int header_count;
     string banks;
+    logic [1:0] response;
+    int reset_offsets [6] = '{260, 1030, 2050, 3070, 4100, 4870};
 
     // idle BIST
     group_start();
@@ -1626,6 +1646,31 @@ module tbd_tb;
     check_count(n_spokes);
     stop_traffic();
     group_end("BIST requested in mid-spoke, traffic resumed");
+
+    // A core reset in the middle of each March C- element, counted from the request: the
+    // reset clears the BIST state and status, so BIST_STATUS reads zero after the release,
+    // also once any compare that was under way would have reached the fail bits, and the
+    // next BIST passes. The banks keep the word of their last read through the reset; in
+    // the r1 elements that is the all-one word.
+    group_start();
+    foreach (reset_offsets[i]) begin
+      write_expect(ADDR_BIST_CTRL, 32'h1, 4'hF, OKAY);
+      cycles(reset_offsets[i]);
+      axil_read(ADDR_BIST_STATUS, status, response);
+      if (status[17:16] !== 2'b10)
+        fail($sformatf("BIST_STATUS %08h %0d cycles after the request, before the core reset: expected busy", status,
+                       reset_offsets[i]));
+      core_reset(4);
+      cycles(4);
+      read_expect(ADDR_BIST_STATUS, 32'h0);
+      cycles(32);
+      read_expect(ADDR_BIST_STATUS, 32'h0);
+    end
+    write_expect(ADDR_BIST_CTRL, 32'h1, 4'hF, OKAY);
+    wait_bist_done(20000, status);
+    if (status !== 32'h0001_0000)
+      fail($sformatf("BIST after the core resets ended with BIST_STATUS %08h", status));
+    group_end("core reset in each March C- element: BIST status cleared, next BIST passes");
   endtask
 
   // stop both functional clocks low, change a test pin, and run them again
