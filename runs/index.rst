@@ -673,3 +673,4 @@ Records
    scan-load
    ir-1
    release-5
+   bench-1

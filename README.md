@@ -21,8 +21,12 @@ with buffers at the channel mouths, the bank merge in a square at mid-spine
 ## Targets and measured results
 
 The figures are from run release-5 ([record](runs/release-5.rst)), `make
-signoff NUM_THREADS=14` in a clean checkout of **commit b61a89f**. This commit differs from b61a89f only in the README,
-`doc/` and `runs/`, the record `runs/signoff.csv` among them. Its func sign-off ends **SIGNOFF PASS**
+signoff NUM_THREADS=14` in a clean checkout of **commit b61a89f**. This commit differs from b61a89f in the README,
+`doc/` and `runs/`, the record `runs/signoff.csv` among them, and in the bench
+`tb/tbd_tb.sv`, which has two more checks: a core reset in each March C- element
+in run `bist`, and a full detection FIFO after a core reset in run `reset_core`
+([record](runs/bench-1.rst)). Its RTL, constraints and `design.json` are
+b61a89f's. The func sign-off of b61a89f ends **SIGNOFF PASS**
 (29 checks passed; frozen, rebuilt, levels, faults and record not applicable), the shift IR case and every own check pass, and
 `signoff/pending` is empty. Its release run (`make release`, every check
 again under the release bars, on the same build) ends **SIGNOFF PASS** as
@@ -53,7 +57,7 @@ final database.
 | static IR drop at 1.25 x power, func | 2% per rail (sign-off: 1.6% at the case's power) | VDD 1.443%, VSS 1.333% (at the window's 100.16 mW: VDD 1.154% (13.85 mV), VSS 1.067% (12.80 mV)) |
 | static IR drop at 1.25 x power, shift | 2% per rail (sign-off: 1.6% at the case's power) | VDD 0.556%, VSS 0.509% (at the scan load's 34.88 mW: VDD 0.444% (5.33 mV), VSS 0.407% (4.89 mV)) |
 | own checks on the final netlist | pass | scan shift (65 checks), four-state reset (24), BIST with a faulty bank (38), shift edges (smallest gap 8.837 ns slow), the tree match (register tree +0.072 ns slow, -0.045 ns fast against the core trees, limit 0.150 ns) and the reset clear arcs (+0.422 ns slow from the core reset to `s_axil_rdata`) pass; hand-off checks (abstract, chains, timing models at three corners) pass |
-| control mutants caught | at least 14 of 20 | 20 of 20 ("1 others proved equivalent"); of the full draw "29 of 30 caught (0 others proved equivalent, 1 set aside)" in the command's words. The survivor, mutant 27, inverts bit 0 of a constant in the window check of `spoke_ctrl.sv`; the command did not prove it equivalent in this run, and `tests/formal/window_mutant.sh` (in `make ci`) proves that it changes no output, so no test can catch it |
+| control mutants caught | at least 14 of 20 | 20 of 20 ("1 others proved equivalent"); of the full draw "29 of 30 caught (0 others proved equivalent, 1 set aside)" in the command's words. The survivor, mutant 27, inverts bit 0 of a constant in the window check of `spoke_ctrl.sv`; the command did not prove it equivalent in this run, and `tests/formal/window_mutant.sh` (in `make ci`) proves that it changes no output, so no test can catch it. With this commit's bench (run bench-1, the same draw): 20 of 20, and of the full draw "30 of 30 caught (1 others proved equivalent, 1 set aside)", mutant 27 proved equivalent |
 
 The func IR case takes its activity from the bench run `workload` between
 its first and last video data beats, once the refill has primed the ring
@@ -84,13 +88,20 @@ that repeats byte for byte from a clean checkout at a fixed thread count,
 the reset trees, a route stage that keeps every clock route through its
 repairs, a change stage in two sessions that keeps routed wires, port
 buffers on every input, the hand-off views with their checks, and both IR
-cases over their windows on the final database. The current commit is
-signed off and released: in release-5 every check of the sign-off command
+cases over their windows on the final database. Commit b61a89f is
+signed off and released as Release 1.2: in release-5 every check of the sign-off command
 passes in func, under the release bars and in the shift IR case, and so
-does every own check on the final netlist and every hand-off check.
+does every own check on the final netlist and every hand-off check. This
+commit has the same RTL and constraints and a bench with two more checks;
+in run bench-1 that bench passes the command's lock, design, bench, coverage
+and mutants checks, and its gate simulation on the synthesized netlist,
+which is release-5's byte for byte.
 
-Open: nothing. `signoff/pending` is empty, and no check is known to fail.
-The weaknesses below stay.
+Open: the sign-off of this commit's bench on the final netlist. Run bench-1
+did not build the layout, so the command's gate simulation of the twelve
+runs on the final netlist, and `make signoff` and `make release` of this
+commit, have not been run; bench-1's gatesim check ended as an error for
+that item. `signoff/pending` is empty. The weaknesses below stay.
 
 Not checked: by the sign-off command's own notes, its DRC ran the kit's
 590 main KLayout rules but not the kit's extra rules, which it leaves out
@@ -118,8 +129,8 @@ Weaknesses that stay:
   data; `scripts/scan_shift_sim.sh` checks the chains.
 - The sign-off command's power leaves out glitch power.
 - Mutant 27 of the full draw survives in release-5; the command proved it
-  equivalent in release-4 but not here, and the project's own proof stands in
-  for that.
+  equivalent in release-4 and bench-1 but not in release-5, and the
+  project's own proof stands in for that.
 
 Outside the build and CI: `scripts/setup_gap.tcl` and `scripts/setup_gap.py`
 make the setup-gap tables ([record](runs/setup-gap.rst)) and were run at
@@ -134,8 +145,9 @@ the design files of commit b61a89f with the record `runs/signoff.csv` that
 its func run wrote, first committed in 03a3600. SIGNOFF PASS in func and
 under the release bars, its func IR case on the functional window and its
 shift IR case on a scan load. Of the 31 inputs whose hashes the release report
-lists, the RTL, constraints, bench and `design.json` are this commit's
-files unchanged, and the netlist, database and GDS are release-5's build.
+lists, the RTL, constraints and `design.json` are this commit's files
+unchanged, the bench is b61a89f's (this commit adds two checks to it), and
+the netlist, database and GDS are release-5's build.
 
 Release 1.1 is commit 6f1ef76, built by release-4
 ([record](runs/release-4.rst)): SIGNOFF PASS in func and under the release
